@@ -1,0 +1,478 @@
+WARTHOG-IMC specification
+=========================
+
+WARTHOG-IMC corrects the coupled IQ imbalance and the interleave images of a
+four-way interleaved IQ digitizer. Every cycle of the 133 MHz sample clock
+brings one block of four complex samples, one from each converter pair, and
+the block leaves the corrector six cycles later as four corrected samples of
+14 bits. Each of four lane partitions applies a widely linear FIR filter to its
+phase of the sample stream and measures the image left in its output. The top
+averages those measurements per tuning state, combines the four lanes and
+sends each lane an update of its taps. The design is built for IHP SG13G2 as
+the top ``warthog_imc`` with four instances of one hardened partition
+``imc_lane``.
+
+The sizing parameter is ``TAPS``, the number of taps per phase. The design is
+built and signed off at ``TAPS = 2``. The reference model and the RTL accept 1
+to 3.
+
+Algorithm
+---------
+
+Sample index and lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The converter delivers the sample stream x(n) in blocks. Block m holds the
+samples x(4m + p) for lane p = 0 to 3. Only blocks captured with ``adc_valid``
+high belong to the stream, so a cycle with ``adc_valid`` low is a gap and not
+a sample. A sample index below 4m refers to the previous valid block. Before
+the first valid block after reset, x is zero.
+
+Corrected output
+~~~~~~~~~~~~~~~~
+
+Lane p computes
+
+    y_p(m) = sum over t = 0 .. TAPS-1 of M(p, t) · x(4m + p - t)
+
+where x = (xI, xQ) holds two 12-bit two's complement integers and M(p, t) is a
+real 2x2 matrix of 16-bit signed coefficients in Q2.14 (16384 is 1.0):
+
+    yI = m_ii · xI + m_iq · xQ
+    yQ = m_qi · xI + m_qq · xQ
+
+summed over the taps. Each product is exact (28 bits) and so is the sum. The
+output carries two fractional bits more than the input, so the sum is rounded
+half up by 12 bits and saturated to 14 bits:
+
+    y = sat14((sum + 2^11) >> 12)
+
+where >> is an arithmetic shift. With the identity tap (m_ii = m_qq = 16384 on
+tap 0, all else 0) the output is 4·x.
+
+Image correlation
+~~~~~~~~~~~~~~~~~
+
+Each lane correlates its output against the outputs at every lag t from 0 to
+TAPS-1, output against output, with y' = y(4m + p - t):
+
+    c_t = yI · yI' - yQ · yQ'
+    d_t = yI · yQ' + yQ · yI'
+
+c_t + j·d_t is y·y', the non-circular correlation that vanishes at every lag
+only when the image is gone. Lag 0 uses the lane's own output. For lags 1 to
+TAPS-1 the top returns each lane the outputs of its preceding lanes (lane 0
+gets lane 3 and lane 2 of the previous block).
+
+A window holds 2^K qualified blocks (K from 1 to 12, register ``CTRL.window``).
+A block is qualified when its output and its neighbour outputs are valid and
+``CTRL.adapt`` is set. The sums S_c and S_d over the window are exact (41 bits)
+and are scaled to 16 bits:
+
+    C_t = sat16((S_c + 2^(K+11)) >> (K+12))
+
+and likewise D_t, so 16384 stands for the product of two full-scale outputs.
+
+A window holds blocks filtered with one set of loaded taps. When the working
+registers are loaded (a state change, a reset release, the end of BIST or a
+software write to the current state), the first block filtered with the new
+taps discards the window in progress and starts a new one. A block that
+arrives with ``CTRL.adapt`` clear discards the window in progress. Updates
+from adaptation do not discard a window.
+
+Averages
+~~~~~~~~
+
+The top keeps, for each of the 256 tuning states, a 12-bit average A of every
+correlation field: 4 lanes × TAPS taps × (C, D). At the end of each window it
+updates the averages of the window's state:
+
+    Cs   = sat12((C · 2^G + 8) >> 4)
+    diff = Cs - A
+    step = (diff + r) >> S
+    A'   = sat12(A + step)
+
+G (``CTRL.gain``, 0 to 7) raises small correlations into the range of the
+12-bit average, and the combiner's steps take it out again. S
+(``CTRL.smooth``, 0 to 7) sets the averaging time constant. r is a dither
+value uniform in [0, 2^S), so the average moves by its expected value even when
+the difference is below one step (stochastic rounding). r for field f is the
+low S bits of the dither register rotated right by (f mod 16) bits. The dither
+register is a 16-bit Galois LFSR with the mask 0xB400, set to 0xACE1 by reset,
+that advances once (l = (l >> 1) XOR (l[0] ? 0xB400 : 0)) after each average
+update has used it. Field f = (lane · TAPS + tap) · 2 + component, where
+component 0 is C and 1 is D.
+
+Cross-lane combination
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each tap t and component, the four lanes' new averages a_0 to a_3 are
+taken through the 4-point Walsh-Hadamard transform, h_j = sum over p of
+H(p, j) · a_p with H(p, j) = (-1)^popcount(p AND j). h_0 is the common image
+and h_1 to h_3 the three interleave images. Each is scaled by its own step
+mu_j (register ``STEP``, 0 to 15):
+
+    g_j = (h_j + (mu_j > 0 ? 2^(mu_j-1) : 0)) >> mu_j
+
+and the result is transformed back and divided by 4:
+
+    u_p = sat16((sum over j of H(p, j) · g_j + 2) >> 2)
+
+With every mu_j at 0, u_p equals a_p. u_p is c' for component C and d' for
+component D. When ``CTRL.update`` is set, lane p adds to M(p, t)
+
+    -[[c', d'], [d', -c']]
+
+so m_ii -= c', m_iq -= d', m_qi -= d' and m_qq += c', and saturates each
+coefficient to 16 bits once. This is the cross-coupled update of the image
+term of a widely linear filter.
+
+Loop gain and the choice of G and mu
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One coefficient step is 2^-14. For a tone of power P (full scale 1.0), one LSB
+of image coefficient raises C by about 2P, so the average rises by P · 2^(G-3)
+LSB and, with every mu_j equal to mu, the loop gain per window is about
+P · 2^(G - 3 - mu). Keep it between 1/64 and 1/2: at full scale G = 0 and
+mu = 0 give 1/8, and at -20 dBFS G = 7 and mu = 0 give 0.16. The correction
+stops moving when |h_j| · 2^-mu_j falls below one half, so a smaller mu gives a
+lower image floor and a faster loop.
+
+Working registers and tuning states
+-----------------------------------
+
+Each lane holds the taps of all 256 tuning states in ``TAPS`` SRAMs of 256
+words of 64 bits. SRAM t holds tap t: bits [16j+15:16j] hold m_ii, m_iq, m_qi,
+m_qq for j = 0 to 3. The filter runs from working registers that hold the
+taps of the current state. They are loaded from the SRAMs:
+
+- when the top's registered ``tune_state`` changes,
+- when the sample domain leaves reset, whatever ``tune_state`` is,
+- when BIST ends,
+- and they take the data of a software commit to the current state when its
+  write data register is loaded.
+
+An adaptation update of the current state updates the working registers and
+the SRAM word together. The corrected output stays invalid (``dec_valid``
+low) until the first load after reset is done.
+
+Pipeline
+--------
+
+Cycle numbers count clock edges. Edge 0 is the clk_sample edge at which the
+top's capture registers take block m from the ``adc_`` ports.
+
+========  =========================================================
+edge      event
+========  =========================================================
+0         capture registers in ``imc_adc_capture``, under each lane's pins
+1         partition input register (``imc_lane_input``); the previous valid
+          block moves to the hold register
+2         FIR multiply, first stage (partial products)
+3         FIR multiply, second stage (products)
+4         tap sum
+5         round and saturate into the partition output register
+          (``lane_`` ports)
+6         top output register (``dec_`` ports) and the neighbour outputs
+          (``nb_`` ports)
+========  =========================================================
+
+The filter applies to block m the taps held in the working registers between
+edges 1 and 2 of that block. The output port to which block m is driven changes
+after edge 6, so the latency from input port to output port is 6 cycles, inside
+the limit of 10. The spare cycles are kept for one register on each spine
+crossing, should placement need it.
+
+The image correlation follows the output:
+
+========  =========================================================
+edge      event
+========  =========================================================
+6         lane output delayed one register
+7         correlator input: own output delayed again, ``nb_`` registered
+8         products (4 · TAPS multipliers, 14 × 14)
+9         c_t and d_t
+10        window accumulators hold block m
+11        at the end of a window: C_t into the correlation register,
+          ``corr_`` beat 0 (C) driven
+12        ``corr_`` beat 1 (D) driven; the top registers beat 0
+13        the top's average store issues the read of the window's state
+========  =========================================================
+
+The update path runs through the top and back into the lanes:
+
+========  =========================================================
+edge      event
+========  =========================================================
+13        average store command register (from beat 1 at the port)
+14        average SRAM read
+15        average read data registered (with bypass)
+16        new averages A'; the dither register advances
+17        average SRAM write; combiner transform register
+18        combiner output register: ``upd_`` beat 0 (c') driven
+19        ``upd_`` beat 1 (d') driven; the lane registers beat 0
+20        tap store command register (from beat 1 at the port)
+21        tap SRAM read
+22        tap read data registered (with bypass)
+23        new taps; working registers updated when the state is current
+24        tap SRAM write
+========  =========================================================
+
+So when nothing delays a command, the taps learned from a window whose last
+block was captured at edge 0 are first applied to the block captured at edge
+22.
+
+Memory command schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap store and the average store each drive their single-port SRAMs from
+one command register. A command issued at edge X reads at edge X+1, registers
+the read data at X+2, computes at X+3 (the write data register) and writes at
+X+4, so a read-modify-write writes 3 edges after its read and 4 after it was
+issued. Every command takes this slot whether it reads, writes or both: a
+state load reads only, a software commit writes only.
+
+A command may not be issued at edge X if one was issued at X-1 or X-3. This
+keeps a read from meeting a write, and it means that commands issued 2 edges
+apart interleave reads and writes, so in continuous traffic every SRAM is
+accessed in every cycle. A command issued 2 edges after another of the same
+word takes the earlier one's result from the write data register
+(the bypass). Commands issued 4 or more edges apart see the SRAM written.
+
+The tap store chooses the command at each edge where one may be issued, in
+this order:
+
+1. none while BIST is starting or running;
+2. a state load, unless the previous command was a load and a software access
+   is waiting (so a tuning state that changes every cycle cannot starve the
+   bus);
+3. a software access, unless it is a commit to the state of a waiting
+   update, which then goes first (the order is always update, then write);
+4. an update.
+
+An update that cannot be issued when it arrives waits in one pending register
+per lane. A later update of the same state is added into it (each of c' and
+d' summed and saturated to 16 bits), so no delta is lost. A later update of
+another state cannot arrive while the pending register is full: a state change
+discards at least one window, and the load and software access that can take
+the slots are limited to one each in that time. The RTL asserts it. An update
+that is not displaced is written at most 5 edges after the lane samples its
+second beat, and every read-modify-write writes exactly 3 edges after its
+read, inside the limit of 5 cycles for one tap set.
+
+The tap store issues the load command at the edge at which it samples
+``tune_load`` at its port, and the update command at the edge at which it
+samples ``upd_`` beat 1, both when nothing delays them. The working registers
+take a load's data at X+2, and an update's result or a commit's data at X+3.
+
+The average store issues the update command at the edge at which it samples
+``corr_`` beat 1, in this order: none during BIST, a software access, a
+correlation update. A correlation that cannot be issued waits in a pending
+register. A newer correlation of the same state replaces it, and the older
+window is discarded, because the average is a leaky average of its inputs and
+the sum of two inputs is not one.
+
+Memories
+--------
+
+==================  ===============================  ========  ==========================
+memory              macro                            where     word
+==================  ===============================  ========  ==========================
+taps, TAPS a lane   RM_IHPSG13_1P_256x64_c2_bm_bist  imc_lane  state s, tap t in SRAM t
+averages, 3         RM_IHPSG13_1P_256x64_c2_bm_bist  top       state s, 192 bits in SRAMs 0 to 2
+==================  ===============================  ========  ==========================
+
+At TAPS = 2 that is 8 tap SRAMs and 3 average SRAMs, 11 in all. The average
+word holds field f in bits [12f+11:12f], SRAM k holding bits [64k+63:64k]. The
+macros sit behind the wrapper ``imc_sram_256x64``. A_DLY is tied to 1 and the
+bit masks to all ones. The clock to data out is 5.2 ns at the slow corner, so
+A_DOUT goes straight into a register beside the macro. SRAM contents survive a
+reset.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started by a write to the ``BIST`` register. The controller
+``imc_mbist_ctrl`` pulses ``mbist_start`` to the four lanes and the three
+average collars. Each SRAM has a collar ``imc_mbist_collar`` that runs March
+C- on the SRAM's BIST port: ⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0)
+⇕(r0), one operation per cycle, with the read data compared after a register.
+
+BIST overwrites every tap and every average with zero. Software must write the
+taps again afterwards.
+
+Entry and exit follow the SRAM datasheet:
+
+1. The stores stop issuing commands, drop their pending updates and wait
+   until the commands in flight have written (4 edges).
+2. A_MEN and A_BIST_MEN stay low for one cycle, the collar's
+   ``bist_active_q`` rises, and they stay low for one more cycle.
+3. The March runs on the BIST port.
+4. A_BIST_MEN stays low for one cycle, ``bist_active_q`` falls, and both stay
+   low for one more cycle.
+
+The SRAM wrapper asserts that no access falls on the edge before or after the
+macro sees A_BIST_EN change. BIST takes about 2,600 cycles. While it runs,
+adaptation is held off, software accesses to the memories end with an ERROR
+response, and the filter goes on with its working registers. At its end the
+lanes load the current tuning state.
+
+A_BIST_EN comes from ``bist_active_q`` in each collar, because the macro has
+no timing arc on it, and it is bounded by a maximum delay of one sample
+period.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ================  ===========================================
+clock       port        period            domain
+==========  ==========  ================  ===========================================
+clk_sample  clk_sample  7.5 ns            partitions, capture, output, combiner,
+                                          registers, BIST, all SRAMs
+clk_fabric  clk_fabric  10 ns, asynchron  AHB-Lite slave and the bridge's fabric side
+==========  ==========  ================  ===========================================
+
+In the shift mode both ports carry a 40 ns clock under the same names.
+
+Resets
+~~~~~~
+
+Both resets are active low.
+
+``rst_sample_n`` enters ``imc_reset_sync`` through a two-flop synchronizer, for
+its assertion as well as its release, so the domain reset of the top and of
+every partition changes right after a clk_sample edge. The command registers
+of every SRAM are then cleared early in a cycle, and the macro sees at the
+next edge a clean idle cycle, never a half-cleared address with its enable
+still high. The domain reset asserts two edges after the pin falls and
+releases two edges after it rises. While the sample domain is in reset, and
+until the bridge has seen it leave reset, every AHB-Lite transfer ends with an
+ERROR response and ``dec_valid`` is low. The minimum low time of
+``rst_sample_n`` is 16 clk_sample cycles, which covers the synchronizer and
+the three clk_fabric cycles that the bridge needs to see the reset.
+
+``rst_fabric_n`` is the AHB-Lite HRESETn. The system releases it on a
+clk_fabric edge, as AMBA requires, so the slave leaves reset on the same edge
+as the master. It has no synchronizer and is timed with recovery and removal.
+While it is low the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low.
+A request that is in the bridge when it falls completes on the sample side
+and its answer is dropped. The minimum low time is 4 clk_fabric cycles.
+
+A reset of one domain alone leaves the other running. The sample domain's
+reset clears the filter pipeline, the correlation windows, the pending
+updates, the dither register and all registers of the register map, and loads
+the working registers after release. The fabric domain's reset clears the
+AHB-Lite slave and the fabric side of the bridge only.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` makes the reset synchronizer pass ``rst_sample_n`` straight
+through. Clock gates take ``scan_en`` on their test enable.
+
+Modes
+~~~~~
+
+======  ===========================================================  =============
+mode    case analysis                                                clocks
+======  ===========================================================  =============
+func    test_mode 0, scan_en 0                                       7.5 and 10 ns
+shift   test_mode 1, scan_en 1                                       40 ns on both
+bist    test_mode 0, scan_en 0, every ``bist_active_q`` output at 1  7.5 and 10 ns
+======  ===========================================================  =============
+
+The func mode sets no constant on the BIST-active registers. A constant pin
+launches no path, so a func mode with those outputs at 0 would leave the
+BIST-active registers' own paths untimed at 7.5 ns (the controller's nets to
+the collars in four partitions, the logic that blocks A_MEN and the A_BIST_EN
+bound). The func mode times both sides of every SRAM's pins. The bist mode
+times the BIST side alone.
+
+Scan
+~~~~
+
+There are 8 scan chains at the top, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Each partition has 8 chains of equal length. Top chain k runs through chain k
+of lanes 0 to 3 and an equal share of the top's own flops, with a lockup latch
+where a chain changes clock, so all 8 have the same length within one flop. No
+chain ends on a synchronizer's first stage.
+
+Units
+-----
+
+========  ==================  ===================================================
+level     unit                job
+========  ==================  ===================================================
+imc_lane  imc_lane_input      input and hold registers, lane selection by lane_id
+imc_lane  imc_wl_fir          4 · TAPS multipliers (12 × 16), tap sum, round and
+                              saturate
+imc_lane  imc_correlator      4 · TAPS multipliers (14 × 14), windows, corr_ beats
+imc_lane  imc_tap_store       tap SRAMs, working registers, loads, updates,
+                              software port, command schedule
+imc_lane  imc_mbist_collar    March C- on one SRAM's BIST port
+top       imc_adc_capture     capture registers and the broadcast spine
+top       imc_reassembly      output registers and the neighbour outputs
+top       imc_avg_store       average SRAMs, dither, software port
+top       imc_combiner        cross-lane transform and steps, upd_ beats
+top       imc_ahb_slave       AHB-Lite slave (fabric)
+top       imc_cdc_bridge      request and acknowledge between the clocks
+top       imc_regs            register map, memory requests (sample)
+top       imc_mbist_ctrl      BIST start, collection of results
+top       imc_tune            tuning-state register and load requests
+top       imc_reset_sync      sample reset synchronizer
+both      imc_sram_256x64     SRAM wrapper
+both      imc_clock_gate      clock gate wrapper (sg13g2_slgcp_1)
+both      imc_sync            two-flop synchronizer
+========  ==================  ===================================================
+
+Floorplan
+---------
+
+The block sits in the die's top strip, and everything it talks to lies south
+of it, so the sample input, the corrected output and the AHB-Lite port take
+the south edge. The supply enters from the chip's ring on the north edge.
+
+A partition is sized for 52% utilization on the routed database. The clock
+tree and repair add 15 to 20% to the cell area after synthesis, so the outline
+is (1.2 × synthesized cell area with scan + 2 × 93,181 um2) / 0.52, about
+1.14 mm2 or 0.87 × 1.31 mm at the estimated size, upright at 1.5:1. The two
+tap SRAMs stand rotated along its west and east edges in the northern part,
+pin edges facing inward to the tap store, and the filter and correlator fill
+the southern part next to the pins.
+
+The four partitions stand in a row along the north edge, lanes 0 and 1 west
+of a centre column and lanes 2 and 3 east of it, with channels of 30 um at
+most. Lanes 2 and 3 are mirrored so that every lane's control pins face the
+centre. The centre column, about 0.55 mm wide, holds the three average SRAMs,
+rotated with their pin edges vertical (two face each other across an 80 um
+channel and the third faces the logic), the combiner, the AHB-Lite slave, the
+bridge, the registers and the BIST controller. A south strip about 0.3 mm tall
+holds each lane's capture and output registers under its pins, the broadcast
+spine, and the correlation, update, memory and neighbour buses. The top is
+then about 4.2 × 1.7 mm.
+
+South edge pin order, west to east: ``adc_valid``; for lanes 0 and 1 in turn
+``adc_iL``, ``adc_qL``, ``dec_iL``, ``dec_qL``, most significant bit first;
+``clk_sample``, the AHB-Lite group and ``clk_fabric``; lanes 2 and 3 in the
+same form; ``dec_valid``. West edge: ``tune_state``, the resets, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``.
+
+Routing layers: partitions route on Metal1 to Metal5 and carry their grid on
+Metal5 and TopMetal1. The top routes on Metal1 to Metal5 and carries power on
+TopMetal1 and TopMetal2, so no top signal crosses a partition.
+
+Power
+-----
+
+The supply enters at five taps per rail on TopMetal2 along the north edge. The
+top's grid is TopMetal2 horizontal and TopMetal1 vertical. Over a partition the
+top has only TopMetal2, which lands on the partition's TopMetal1 pins, so the
+partition's own TopMetal1 carries its current north to south. The limit of 2%
+at 1.25 times the power-virus power is 1.6% at the power-virus power, shared
+as 0.8% inside a partition and 0.8% in the top's grid. The partition's IR run
+is fed at the north ends of its TopMetal1 pins, where the top's current
+arrives.
+
+The power-virus workload is the testbench run ``workload``: full-scale,
+sign-alternating samples on all lanes, a window of 2 cycles with adaptation
+writing every update slot, and every SRAM accessed in every cycle.
