@@ -159,9 +159,10 @@ load and a waiting access     One load goes ahead of a waiting access; the next
                               command is the access.
 two state changes             The newest state is loaded; a load not yet issued
                               is replaced.
-window and state change       The window in progress is discarded.
-two correlations, averages    A waiting correlation is replaced by a newer one of
-                              the same state; the older window is discarded.
+window and state change       The window in progress is discarded in every lane,
+                              and blocks in the next 8 edges are not qualified.
+two correlations, averages    A waiting correlation is replaced by a newer one;
+                              the older window is discarded.
 access and BIST               A memory access ends ERROR while BIST is busy;
                               register accesses are served. A BIST start while
                               busy is ignored.
@@ -194,7 +195,9 @@ bc_valid        in    1            broadcast block valid (edge 0 registers)
 bc_iL, bc_qL    in    12           broadcast samples of all four lanes
 lane_valid      out   1            corrected block valid (edge 5)
 lane_i, lane_q  out   14           corrected sample of this lane
-nb_valid        in    1            neighbour outputs valid (edge 6)
+nb_valid        in    1            neighbour outputs valid (edge 6), the valid
+                                   of the block; neighbours from the previous
+                                   block read zero before the first
 nb_i, nb_q      in    (TAPS-1)·14  bits [14j+13:14j] hold lag j+1
 tune_state      in    8            state to load
 tune_load       in    1            one-cycle load request; the load command is

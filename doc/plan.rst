@@ -73,12 +73,23 @@ and are scaled to 16 bits:
 
 and likewise D_t, so 16384 stands for the product of two full-scale outputs.
 
-A window holds blocks filtered with one set of loaded taps. When the working
-registers are loaded (a state change, a reset release, the end of BIST or a
-software write to the current state), the first block filtered with the new
-taps discards the window in progress and starts a new one. A block that
-arrives with ``CTRL.adapt`` clear discards the window in progress. Updates
-from adaptation do not discard a window.
+The four lanes open and close their windows together, because the top adds
+their correlations beat by beat. Every event that ends a window therefore
+reaches all lanes at the same edge: a load request (``tune_load``, sent for a
+state change, a reset release and the end of BIST) and ``cfg_adapt``. When a
+lane samples ``tune_load`` at edge L, the window in progress is discarded, and
+blocks whose edge 1 comes before L + 8 are not qualified. A load lands in the
+working registers at most 6 edges after L (the Memory command schedule gives
+the bound), so the next window starts with blocks filtered with the new taps
+only, in every lane, whatever each lane's own traffic. A block that arrives
+with ``cfg_adapt`` low discards the window in progress. Updates from
+adaptation and software commits to the current state do not discard a window:
+write taps with adaptation off when clean averages matter. The window's state
+(``corr_state``) is the state loaded in the working registers when its first
+block was filtered.
+
+The first valid block after reset is qualified, with the neighbours of the
+previous block taken as zero, as the inputs are.
 
 Averages
 ~~~~~~~~
@@ -146,9 +157,11 @@ words of 64 bits. SRAM t holds tap t: bits [16j+15:16j] hold m_ii, m_iq, m_qi,
 m_qq for j = 0 to 3. The filter runs from working registers that hold the
 taps of the current state. They are loaded from the SRAMs:
 
-- when the top's registered ``tune_state`` changes,
+- when the top's registered ``tune_state`` differs from the value last sent to
+  the lanes (``imc_tune`` sends ``tune_load`` with the new value one edge
+  after it registers the change),
 - when the sample domain leaves reset, whatever ``tune_state`` is,
-- when BIST ends,
+- when BIST ends (changes during BIST are held until then),
 - and they take the data of a software commit to the current state when its
   write data register is loaded.
 
@@ -252,13 +265,21 @@ this order:
 
 An update that cannot be issued when it arrives waits in one pending register
 per lane. A later update of the same state is added into it (each of c' and
-d' summed and saturated to 16 bits), so no delta is lost. A later update of
-another state cannot arrive while the pending register is full: a state change
-discards at least one window, and the load and software access that can take
-the slots are limited to one each in that time. The RTL asserts it. An update
-that is not displaced is written at most 5 edges after the lane samples its
-second beat, and every read-modify-write writes exactly 3 edges after its
-read, inside the limit of 5 cycles for one tap set.
+d' summed and saturated to 16 bits), so no delta is lost. An update that
+arrives when a slot is free while another of its state waits is merged with it
+and issued at once. A later update of another state does not arrive while the
+pending register is full: after a state change no window completes for at
+least 8 blocks, the updates still in flight are all of the old state and merge,
+and the one load and the one software access that can take slots in that time
+leave free slots for the pending update. The RTL asserts it. An update that is
+not displaced is written at most 5 edges after the lane samples its second
+beat, and every read-modify-write writes exactly 3 edges after its read,
+inside the limit of 5 cycles for one tap set.
+
+A load waits at most for the spacing rule (2 edges) and for one software access
+that goes ahead of a second load (2 edges), so it is issued at most 4 edges
+after the lane samples ``tune_load`` and lands at most 6 edges after it. A
+newer ``tune_load`` replaces a load request that has not been issued.
 
 The tap store issues the load command at the edge at which it samples
 ``tune_load`` at its port, and the update command at the edge at which it
@@ -268,9 +289,9 @@ take a load's data at X+2, and an update's result or a commit's data at X+3.
 The average store issues the update command at the edge at which it samples
 ``corr_`` beat 1, in this order: none during BIST, a software access, a
 correlation update. A correlation that cannot be issued waits in a pending
-register. A newer correlation of the same state replaces it, and the older
-window is discarded, because the average is a leaky average of its inputs and
-the sum of two inputs is not one.
+register. A newer correlation replaces it, and the older window is discarded,
+because the average is a leaky average of its inputs and the sum of two inputs
+is not one. A newer correlation of another state replaces it in the same way.
 
 Memories
 --------
@@ -282,7 +303,8 @@ taps, TAPS a lane   RM_IHPSG13_1P_256x64_c2_bm_bist  imc_lane  state s, tap t in
 averages, 3         RM_IHPSG13_1P_256x64_c2_bm_bist  top       state s, 192 bits in SRAMs 0 to 2
 ==================  ===============================  ========  ==========================
 
-At TAPS = 2 that is 8 tap SRAMs and 3 average SRAMs, 11 in all. The average
+At TAPS = 2 that is 8 tap SRAMs and 3 average SRAMs, 11 in all. In general
+the average word is 96 · TAPS bits in 3 · TAPS / 2 SRAMs, rounded up. The average
 word holds field f in bits [12f+11:12f], SRAM k holding bits [64k+63:64k]. The
 macros sit behind the wrapper ``imc_sram_256x64``. A_DLY is tied to 1 and the
 bit masks to all ones. The clock to data out is 5.2 ns at the slow corner, so

@@ -1,0 +1,49 @@
+{
+  "top": "imc_lane",
+  "files": [
+    "rtl/imc_sync.sv",
+    "rtl/imc_clock_gate.sv",
+    "rtl/imc_sram_256x64.sv",
+    "rtl/imc_mbist_collar.sv",
+    "rtl/imc_lane_input.sv",
+    "rtl/imc_wl_fir.sv",
+    "rtl/imc_correlator.sv",
+    "rtl/imc_tap_store.sv",
+    "rtl/imc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_sample", "period_ns": 7.5, "target_ns": 7.5}
+  ],
+  "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "warthog_imc_tb",
+    "files": [
+      "rtl/imc_reset_sync.sv",
+      "rtl/imc_adc_capture.sv",
+      "rtl/imc_reassembly.sv",
+      "rtl/imc_tune.sv",
+      "rtl/imc_avg_store.sv",
+      "rtl/imc_combiner.sv",
+      "rtl/imc_ahb_slave.sv",
+      "rtl/imc_cdc_bridge.sv",
+      "rtl/imc_regs.sv",
+      "rtl/imc_mbist_ctrl.sv",
+      "rtl/warthog_imc.sv",
+      "tb/warthog_imc_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/imc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/imc_lane/config.mk", "sdc": ["constraints/imc_lane/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
