@@ -77,11 +77,16 @@ The four lanes open and close their windows together, because the top adds
 their correlations beat by beat. Every event that ends a window therefore
 reaches all lanes at the same edge: a load request (``tune_load``, sent for a
 state change, a reset release and the end of BIST) and ``cfg_adapt``. When a
-lane samples ``tune_load`` at edge L, the window in progress is discarded, and
-blocks whose edge 1 comes before L + 8 are not qualified. A load lands in the
+lane samples ``tune_load`` at edge L, it marks the cycle whose edge 1 is L. The
+mark travels down the pipeline with the blocks, in valid cycles and in gaps
+alike, and when it reaches the accumulators it discards the window in
+progress. Blocks whose edge 1 is L to L + 7 are not qualified. So a window
+whose last block passed edge 1 before L completes, and the next window starts
+with the first qualified block after the guard. A load lands in the
 working registers at most 6 edges after L (the Memory command schedule gives
 the bound), so the next window starts with blocks filtered with the new taps
-only, in every lane, whatever each lane's own traffic. A block that arrives
+only, in every lane, whatever each lane's own traffic. (Its lag neighbours
+can come from a block before the guard when a gap of ``adc_valid`` falls in it.) A block that arrives
 with ``cfg_adapt`` low discards the window in progress. Updates from
 adaptation and software commits to the current state do not discard a window:
 write taps with adaptation off when clean averages matter. The window's state

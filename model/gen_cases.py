@@ -8,9 +8,9 @@ import sys
 from pathlib import Path
 
 from imc_model import (LANES, CTRL_ADDR, STEP_ADDR, ID_ADDR, OUTPUT_LATENCY, TAPS_SAMPLED,
-                       CORR_TO_AVERAGE, AVERAGE_TO_TAP_STORE, UPDATE_TO_WORKING, WarthogImc,
-                       ModelError, tap_address, average_address, pack_taps, pack_averages,
-                       split_words, ctrl_value, step_value)
+                       CORR_TO_AVERAGE, AVERAGE_TO_TAP_STORE, UPDATE_TO_WORKING, TUNE_TO_LOAD,
+                       LOAD_GUARD, WarthogImc, ModelError, tap_address, average_address,
+                       pack_taps, pack_averages, split_words, ctrl_value, step_value)
 from signals import impaired_tone, stream, image_dbc
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -110,6 +110,21 @@ def record_registers(case, adapt, update, window, smooth, gain, steps):
 def record_counts(case, model, keys):
     for key in keys:
         case.settings[key] = model.counts[key]
+
+
+def record_loads(case, model, tally=False):
+    """Blocks in the window in progress at each load request, and the longest load delays."""
+    found = [blocks for _, _, blocks in model.load_requests]
+    if tally:
+        case.settings["window_blocks_at_requests"] = " ".join(
+            f"{blocks}:{found.count(blocks)}" for blocks in sorted(set(found)))
+    else:
+        case.settings["window_blocks_at_requests"] = " ".join(str(blocks) for blocks in found)
+    if model.load_landings:
+        case.settings["longest_request_to_issue"] = max(issue - request for request, issue, _
+                                                        in model.load_landings)
+        case.settings["longest_request_to_landing"] = max(landing - request for request, _, landing
+                                                          in model.load_landings)
 
 
 def output_stream(case, first, last):
@@ -260,6 +275,23 @@ def first_updated_block(window, first_block=0):
     return first_block + (1 << window) - 1 + delay
 
 
+def first_block_after_change(line):
+    """First block that can be qualified after a tuning-state change at this line."""
+    return line + TUNE_TO_LOAD + LOAD_GUARD - TAPS_SAMPLED
+
+
+def change_at_phase(first_block, window, phase, earliest):
+    """Earliest line from earliest whose change finds phase blocks in the window in progress.
+
+    Windows run back to back from the block captured at first_block, every block valid.
+    """
+    length = 1 << window
+    line = earliest
+    while (line + TUNE_TO_LOAD - TAPS_SAMPLED - first_block) % length != phase:
+        line += 1
+    return line
+
+
 def tone_case(name, taps, description, state_plan, cycles, registers, tone, segments):
     """Impaired tone run; state_plan lists (first line, state) of each tuning-state period."""
     case = Case(name, taps, {"description": description})
@@ -292,21 +324,40 @@ def adapt_tone(taps):
             "lane_images": (0.02, -0.015j, -0.01, 0.012 + 0.01j),
             "lane_gains": (1, 1.01, 0.99 * cmath.exp(0.005j), 1), "seed": 7}
 
-    # Place both changes so that the load meets an update of the old state at the tap store
-    plan = [(0, 0x03), (2001, 0x05), (3397, 0x03)]
+    # Place each change at its own phase of the window in progress, 0 being a window boundary
+    phases = (2, 0, 15, 8)
+    states = (0x05, 0x03, 0x05, 0x03)
+    earliest = (2000, 3390, 3500, 3610)
+    plan = [(0, 0x03)]
+    first_block = 0
+    for phase, state, line in zip(phases, states, earliest):
+        line = change_at_phase(first_block, window, phase, line)
+        plan.append((line, state))
+        first_block = first_block_after_change(line)
+    to_five, back = plan[1][0], plan[2][0]
+
     case, model = tone_case(
         "adapt_tone", taps,
         "impaired tone (common image, interleave images, lane gain mismatch) converging in "
-        "state 0x03, then in state 0x05 from identity taps, then back in 0x03; both loads "
-        "meet an update of the old state, which waits one slot",
+        "state 0x03, then in state 0x05 from identity taps, then back in 0x03 with a short "
+        "return to 0x05; the four changes find 2, 0, 15 and 8 blocks in the window in "
+        "progress, and the loads at 2 and 15 blocks meet an update of the old state, which "
+        "waits one slot",
         plan, 4000, (1, 1, window, 2, 2, (0, 1, 1, 1)), tone,
-        [("start", 0, first_updated_block(window)), ("state3_end", 1744, 2001),
-         ("state5_start", 2004, first_updated_block(window, 2004)),
-         ("state5_end", 3141, 3400), ("end", 3744, 3994)])
+        [("start", 0, first_updated_block(window)),
+         ("state3_end", to_five - 256, to_five + 3),
+         ("state5_start", to_five + 3,
+          first_updated_block(window, first_block_after_change(to_five))),
+         ("state5_end", back - 256, back + 3), ("end", 3744, 3994)])
+    found = [blocks for _, _, blocks in model.load_requests]
+    if found != list(phases):
+        raise ModelError(f"adapt_tone: windows hold {found} blocks at the load requests, "
+                         f"planned {list(phases)}")
     if model.counts["updates_waited"] != 2:
         raise ModelError(f"adapt_tone: {model.counts['updates_waited']} updates waited, planned 2")
-    record_counts(case, model, ("windows", "discarded", "average_updates", "tap_updates",
-                                "updates_waited", "loads"))
+    record_counts(case, model, ("windows", "discarded", "guarded_blocks", "average_updates",
+                                "tap_updates", "updates_waited", "loads"))
+    record_loads(case, model)
     return case
 
 
@@ -355,8 +406,64 @@ def small_signal(taps):
     return case
 
 
+def tune_storm(taps):
+    window = 1
+    state_a, state_b = 0x11, 0x2E
+    tone = {"frequency": 0.0713, "amplitude": 0.5, "image": 0.08 * cmath.exp(-1.1j),
+            "lane_images": (0.01, 0.0, -0.012j, 0.006), "seed": 31}
+    state_b_taps = [(15000, 900, -700, 15600), (300, -200, 150, 250), (100, 0, 0, -100)]
+
+    # Alternate the two states every 1, 2, 3, 5 and 10 cycles, then settle in state_b
+    periods = ((1, 100), (2, 100), (3, 102), (5, 100), (10, 200))
+    storm_start = 200
+    cycles = 1500
+    tune = [state_a] * storm_start
+    for period, length in periods:
+        tune += [state_b if (k // period) % 2 == 0 else state_a for k in range(length)]
+    storm_end = len(tune)
+    tune += [state_b] * (cycles - storm_end)
+
+    case = Case("tune_storm", taps, {"description": "a storm of loads: tune_state alternates "
+                                     "between two states every 1, 2, 3, 5 and 10 cycles, then "
+                                     "settles, with adaptation and updates at a window of "
+                                     "2 cycles"})
+    case.set_taps(state_a, [identity_taps(taps)] * LANES)
+    case.set_taps(state_b, [state_b_taps[:taps]] * LANES)
+    case.set_averages(state_a, [0] * (8 * taps))
+    case.set_averages(state_b, [0] * (8 * taps))
+    record_registers(case, 1, 1, window, 2, 0, (1, 1, 1, 1))
+    for line, block in enumerate(impaired_tone(cycles, **tone)):
+        case.add_line(tune[line], 1, block)
+    model = case.run()
+
+    loaded = {state for _, store, kind, state in model.log if kind == "load"}
+    if loaded != {state_a, state_b} or not model.counts["loads_replaced"]:
+        raise ModelError("tune_storm: the storm loads one state only or replaces no request")
+
+    storm = []
+    start = storm_start
+    for period, length in periods:
+        storm.append(f"every {period} from line {start}")
+        start += length
+    case.settings.update({"cycles": cycles, "states": f"0x{state_a:02x} 0x{state_b:02x}",
+                          "storm": ", ".join(storm) + f", settled in 0x{state_b:02x} "
+                                                      f"from line {storm_end}",
+                          **tone_settings(tone)})
+    segments = (("start", 0, first_updated_block(window)),
+                ("before_storm", storm_start // 2, storm_start),
+                ("after_storm", cycles - 400, cycles - 6))
+    for label, first, last in segments:
+        level = image_dbc(output_stream(case, first, last), tone["frequency"])
+        case.settings[f"image_dbc_{label}"] = f"{level:.1f} (blocks {first} to {last - 1})"
+    record_counts(case, model, ("load_requests", "loads", "loads_replaced", "windows",
+                                "discarded", "guarded_blocks", "average_updates", "tap_updates",
+                                "updates_waited", "updates_merged", "longest_update_wait"))
+    record_loads(case, model, tally=True)
+    return case
+
+
 CASES = {"workload": workload, "adapt_tone": adapt_tone, "fir_edges": fir_edges,
-         "window_k12": window_k12, "small_signal": small_signal}
+         "window_k12": window_k12, "small_signal": small_signal, "tune_storm": tune_storm}
 
 
 def main():
@@ -377,7 +484,8 @@ def main():
         case.write_files(CASES_DIR / folder)
         summary = ", ".join(f"{k} {v}" for k, v in case.settings.items()
                             if k.startswith(("image_dbc", "windows", "tap_updates", "loads",
-                                             "saturated", "outputs_at", "updates_waited")))
+                                             "saturated", "outputs_at", "updates_waited",
+                                             "longest_request")))
         print(f"case {folder}: {len(case.lines)} cycles, {len(case.writes)} writes, "
               f"{len(case.reads)} reads; {summary}", flush=True)
 

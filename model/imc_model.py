@@ -13,7 +13,7 @@ STEP_ADDR = 0xC004
 ID_ADDR = 0xC014
 CTRL_MASK = 0x77F3
 
-# Latencies in edges, counted from the capture edge of a block or from a command
+# Latencies in edges, from a block's capture, a command, a registered change or a load request
 TAPS_SAMPLED = 1
 OUTPUT_LATENCY = 6
 CORR_TO_AVERAGE = 13
@@ -21,6 +21,8 @@ AVERAGE_TO_TAP_STORE = 7
 TUNE_TO_LOAD = 2
 LOAD_TO_WORKING = 2
 UPDATE_TO_WORKING = 3
+LOAD_GUARD = 8
+LOAD_LANDED_BY = 6
 
 
 class ModelError(Exception):
@@ -162,9 +164,8 @@ def step_value(steps):
 # Cycle-level model of warthog_imc
 
 class Window:
-    def __init__(self, state, epoch, taps):
+    def __init__(self, state, taps):
         self.state = state
-        self.epoch = epoch
         self.count = 0
         self.sum_c = [[0] * taps for _ in range(LANES)]
         self.sum_d = [[0] * taps for _ in range(LANES)]
@@ -175,7 +176,8 @@ class WarthogImc:
 
     Software accesses are applied at once (setup before the run, reads after it).
     The state at construction is the run's initial state: tune_state held from
-    reset, no valid block seen, no window open, no command in flight.
+    reset and loaded, no valid block seen, no window open, no command in flight.
+    Reset and BIST are not modelled inside a run.
     """
 
     def __init__(self, taps=2, tune_state=0):
@@ -193,9 +195,9 @@ class WarthogImc:
 
         # tuning state and working registers
         self.tune_registered = tune_state
+        self.tune_sent = tune_state
         self.working = [tuple((0, 0, 0, 0) for _ in range(taps)) for _ in range(LANES)]
         self.working_state = tune_state
-        self.epoch = 0
 
         # sample path
         self.captured = None
@@ -205,12 +207,14 @@ class WarthogImc:
         self.dec_valid = 0
         self.dec_data = [(0, 0)] * LANES
         self.window = None
+        self.qualified_from = 0
 
         # tap store
         self.load_arrivals = {}
         self.update_arrivals = {}
         self.load_waiting = None
         self.update_waiting = None
+        self.update_waiting_since = None
         self.tap_issues = set()
         self.working_landings = {}
 
@@ -220,10 +224,13 @@ class WarthogImc:
         self.avg_issues = set()
 
         self.log = []
-        self.counts = {"windows": 0, "discarded": 0, "average_updates": 0,
-                       "corr_waited": 0, "corr_replaced": 0, "loads": 0,
+        self.load_requests = []
+        self.load_landings = []
+        self.counts = {"windows": 0, "discarded": 0, "guarded_blocks": 0,
+                       "average_updates": 0, "corr_waited": 0, "corr_replaced": 0,
+                       "load_requests": 0, "loads": 0, "loads_replaced": 0,
                        "tap_updates": 0, "updates_waited": 0, "updates_merged": 0,
-                       "loads_replaced": 0}
+                       "longest_update_wait": 0}
 
     # registers
 
@@ -282,7 +289,6 @@ class WarthogImc:
         self.tap_sram[lane][state] = taps
         if state == self.working_state:
             self.working[lane] = taps
-            self.epoch += 1
 
     def read(self, address):
         if address < AVG_BASE:
@@ -305,12 +311,15 @@ class WarthogImc:
         """Drive the ports before this edge; returns (dec_valid, dec samples) after it."""
         e = self.edge
         self._land_working(e)
+        self._sample_tune_load(e)
         self._tap_store(e)
         self._average_store(e)
 
-        if tune_state != self.tune_registered:
-            self.tune_registered = tune_state
-            self.load_arrivals[e + TUNE_TO_LOAD] = tune_state
+        # Send tune_load one edge after the registered state differs from the one last sent
+        if self.tune_registered != self.tune_sent:
+            self.tune_sent = self.tune_registered
+            self.load_arrivals[e - 1 + TUNE_TO_LOAD] = self.tune_sent
+        self.tune_registered = tune_state
         block = self.captured
         self.captured = (valid, [tuple(s) for s in samples])
 
@@ -341,6 +350,7 @@ class WarthogImc:
 
     def _filter_block(self, capture_edge, x):
         taps = self.taps
+        edge_1 = capture_edge + TAPS_SAMPLED
 
         # Put the previous valid block ahead of this one, so index 4 + p - t holds x(4m + p - t)
         stream_x = self.previous_x + x
@@ -348,22 +358,30 @@ class WarthogImc:
              for p in range(LANES)]
         self.output_schedule[capture_edge + OUTPUT_LATENCY] = y
 
-        if self.adapt:
+        if not self.adapt:
+            self._discard_window()
+        elif edge_1 < self.qualified_from:
+            self.counts["guarded_blocks"] += 1
+        else:
             self._accumulate(capture_edge, y)
-        elif self.window is not None:
-            self.window = None
-            self.counts["discarded"] += 1
         self.previous_x = x
         self.previous_y = y
 
-    def _accumulate(self, capture_edge, y):
-        taps = self.taps
-        if self.window is not None and self.window.epoch != self.epoch:
+    def _discard_window(self):
+        if self.window is not None:
             self.window = None
             self.counts["discarded"] += 1
+
+    def _accumulate(self, capture_edge, y):
+        taps = self.taps
         if self.window is None:
-            self.window = Window(self.working_state, self.epoch, taps)
+            self.window = Window(self.working_state, taps)
         window = self.window
+
+        # Stop on a block of another state, which the load guard must rule out
+        if window.state != self.working_state:
+            raise ModelError(f"edge {capture_edge + TAPS_SAMPLED}: block filtered in state "
+                             f"{self.working_state} joins a window of state {window.state}")
         stream_y = self.previous_y + y
         for p in range(LANES):
             for t in range(taps):
@@ -385,9 +403,6 @@ class WarthogImc:
         arriving = self.corr_arrivals.pop(e, None)
         if arriving is not None:
             if self.corr_waiting is not None:
-                if self.corr_waiting[0] != arriving[0]:
-                    raise ModelError(f"edge {e}: correlation of state {arriving[0]} while "
-                                     f"one of state {self.corr_waiting[0]} waits")
                 self.counts["corr_replaced"] += 1
             self.corr_waiting = arriving
         if self.corr_waiting is None:
@@ -435,17 +450,29 @@ class WarthogImc:
     def _may_issue(issues, e):
         return (e - 1) not in issues and (e - 3) not in issues
 
-    def _tap_store(self, e):
-        arriving_load = self.load_arrivals.pop(e, None)
-        if arriving_load is not None:
-            if self.load_waiting is not None:
-                self.counts["loads_replaced"] += 1
-            self.load_waiting = arriving_load
+    def _sample_tune_load(self, e):
+        state = self.load_arrivals.pop(e, None)
+        if state is None:
+            return
+        window_blocks = self.window.count if self.window is not None else 0
+        self.load_requests.append((e, state, window_blocks))
+        self.counts["load_requests"] += 1
 
+        # Discard the window in progress in every lane and hold off the blocks of the next 8 edges
+        self._discard_window()
+        self.qualified_from = e + LOAD_GUARD
+
+        # Replace a load request that has not been issued
+        if self.load_waiting is not None:
+            self.counts["loads_replaced"] += 1
+        self.load_waiting = (state, e)
+
+    def _tap_store(self, e):
         arriving = self.update_arrivals.pop(e, None)
         if arriving is not None:
             if self.update_waiting is None:
                 self.update_waiting = arriving
+                self.update_waiting_since = e
             else:
                 state, deltas = self.update_waiting
                 if state != arriving[0]:
@@ -458,24 +485,34 @@ class WarthogImc:
         # An update that arrives at a free slot leaves together with the one waiting
         may_issue = self._may_issue(self.tap_issues, e)
         if may_issue and self.load_waiting is not None:
-            self._issue_load(e, self.load_waiting)
+            self._issue_load(e, *self.load_waiting)
             self.load_waiting = None
         elif may_issue and self.update_waiting is not None:
             self._issue_update(e, *self.update_waiting)
             self.update_waiting = None
+            wait = e - self.update_waiting_since
+            self.counts["longest_update_wait"] = max(self.counts["longest_update_wait"], wait)
         if arriving is not None and self.update_waiting is not None:
             self.counts["updates_waited"] += 1
+
+        # Stop on a load that can no longer land within 6 edges, since the window guard relies on it
+        if self.load_waiting is not None:
+            state, request = self.load_waiting
+            if e + 1 + LOAD_TO_WORKING > request + LOAD_LANDED_BY:
+                raise ModelError(f"edge {e}: load of state {state} requested at edge {request} "
+                                 f"cannot land within {LOAD_LANDED_BY} edges of the request")
 
     # Commands act on the SRAM image in issue order. This is exact because commands of
     # one store issue at least 2 edges apart and the bypass hands on each result.
 
-    def _issue_load(self, e, state):
+    def _issue_load(self, e, state, request):
         for lane in range(LANES):
             if state not in self.tap_sram[lane]:
                 raise ModelError(f"taps of lane {lane} state {state} were never written")
         data = [self.tap_sram[lane][state] for lane in range(LANES)]
         self.tap_issues.add(e)
         self.working_landings[e + LOAD_TO_WORKING] = ("load", state, data)
+        self.load_landings.append((request, e, e + LOAD_TO_WORKING))
         self.log.append((e, "tap", "load", state))
         self.counts["loads"] += 1
 
@@ -500,6 +537,5 @@ class WarthogImc:
         if kind == "load":
             self.working = list(data)
             self.working_state = state
-            self.epoch += 1
         elif state == self.working_state:
             self.working = list(data)

@@ -5,7 +5,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from imc_model import (LANES, LFSR_SEED, CTRL_ADDR, STEP_ADDR, WarthogImc, saturate,
+import imc_model
+from imc_model import (LANES, LFSR_SEED, CTRL_ADDR, STEP_ADDR, WarthogImc, ModelError, saturate,
                        round_shift, fir_output, image_products, window_scale, lfsr_advance,
                        dither_value, average_update, combine, tap_update, merge_deltas,
                        field_index, pack_taps, pack_averages, split_words, tap_address,
@@ -209,17 +210,119 @@ def test_load_displaces_update():
     check("merged", model.counts["updates_merged"], 1)
 
 
+def average_commands(model):
+    return [(e, state) for e, store, _, state in model.log if store == "average"]
+
+
 def test_average_pending_replacement():
-    model = configured(1, {0: [IDENTITY]}, ctrl=ctrl_value(1, 0, 1, 0, 0))
+    model = configured(1, {0: [IDENTITY], 1: [IDENTITY]}, ctrl=ctrl_value(1, 0, 1, 0, 0))
     zero = [[0]] * LANES
-    model.avg_issues.update({99, 100})
+
+    # Hold off two correlations of one state, then two of different states
+    model.avg_issues.update({99, 100, 109, 110})
     model.corr_arrivals[100] = (0, [[1000]] * LANES, zero)
     model.corr_arrivals[102] = (0, [[2000]] * LANES, zero)
-    for _ in range(106):
+    model.corr_arrivals[110] = (0, [[1000]] * LANES, zero)
+    model.corr_arrivals[112] = (1, [[2000]] * LANES, zero)
+    for _ in range(116):
         model.clock_edge(0, 0, [(0, 0)] * 4)
-    check("replaced", model.counts["corr_replaced"], 1)
-    check("one command", [e for e, store, _, _ in model.log if store == "average"], [104])
-    check("newer window used", model.avg_sram[0][0], 125)
+    check("replaced", model.counts["corr_replaced"], 2)
+    check("commands", average_commands(model), [(104, 0), (114, 1)])
+    check("newer window used, replaced ones dropped", model.avg_sram[0][0], 125)
+    check("newer state updated", model.avg_sram[1][0], 125)
+
+
+def guard_run(change_line, commit_line=None):
+    """Constant blocks at K = 2, a change to state 1 and a commit to state 0 at the lines given."""
+    model = configured(1, {0: [IDENTITY], 1: [IDENTITY]}, ctrl=ctrl_value(1, 0, 2, 0, 0))
+    for line in range(48):
+        if line == commit_line:
+            for w, data in enumerate(split_words(pack_taps([(8192, 0, 0, 8192)]), 2)):
+                model.write(tap_address(0, 0, w), data)
+        model.clock_edge(1 if line >= change_line else 0, 1, [(500, 300)] * 4)
+    model.idle(20)
+    return model
+
+
+def test_window_guard():
+    # A window ends on the block with edge 1 at 4k and reaches the average store 12 edges later
+    model = guard_run(11)
+    check("request on a window boundary", model.load_requests, [(13, 1, 0)])
+    check("boundary: windows kept, restart at edge 21",
+          average_commands(model)[:5], [(16, 0), (20, 0), (24, 0), (36, 1), (40, 1)])
+    check("boundary: nothing discarded", model.counts["discarded"], 0)
+    check("boundary: blocks guarded", model.counts["guarded_blocks"], 8)
+
+    model = guard_run(10)
+    check("request one block short", model.load_requests, [(12, 1, 3)])
+    check("one short: window discarded, restart at edge 20",
+          average_commands(model)[:4], [(16, 0), (20, 0), (35, 1), (39, 1)])
+    check("one short: discarded", model.counts["discarded"], 1)
+
+
+def test_commit_keeps_window():
+    plain = guard_run(100)
+    committed = guard_run(100, commit_line=6)
+    check("same windows", average_commands(committed), average_commands(plain))
+    check("nothing discarded", committed.counts["discarded"], 0)
+    check("working registers take the commit", committed.working[0], ((8192, 0, 0, 8192),))
+
+
+def test_guard_is_needed():
+    saved = imc_model.LOAD_GUARD
+    imc_model.LOAD_GUARD = 1
+    try:
+        guard_run(10)
+    except ModelError as error:
+        assert "joins a window of state" in str(error), f"wrong error: {error}"
+    else:
+        raise AssertionError("a guard shorter than the load landing was not caught")
+    finally:
+        imc_model.LOAD_GUARD = saved
+
+
+def test_tune_load_on_difference():
+    model = configured(1, {1: [IDENTITY], 2: [IDENTITY], 3: [IDENTITY]}, tune_state=1)
+    tune = {10: 2, 11: 1, 20: 2, 21: 3, 22: 2}
+    current = 1
+    for edge in range(40):
+        current = tune.get(edge, current)
+        model.clock_edge(current, 0, [(0, 0)] * 4)
+    check("requests", [(e, state) for e, state, _ in model.load_requests],
+          [(12, 2), (13, 1), (22, 2), (23, 3), (24, 2)])
+    check("loads, unissued requests replaced",
+          [(e, state) for e, store, kind, state in model.log if kind == "load"],
+          [(12, 2), (14, 1), (22, 2), (24, 2)])
+    check("replaced", model.counts["loads_replaced"], 1)
+    check("loaded", model.working_state, 2)
+
+
+def test_update_merged_at_free_slot():
+    model = configured(1, {0: [IDENTITY]}, ctrl=ctrl_value(0, 1, 1, 0, 0))
+    deltas = [((10, -4),)] * LANES
+    model.tap_issues.add(99)
+    model.update_arrivals[100] = (0, deltas)
+    model.update_arrivals[101] = (0, [((1, 2),)] * LANES)
+    for _ in range(110):
+        model.clock_edge(0, 0, [(0, 0)] * 4)
+    check("issued on arrival", [e for e, store, _, _ in model.log if store == "tap"], [101])
+    check("merged", model.counts["updates_merged"], 1)
+    check("both deltas written", model.tap_sram[0][0], ((16384 - 11, 2, 2, 16384 + 11),))
+
+
+def test_late_load_is_an_error():
+    model = configured(1, {0: [IDENTITY], 1: [IDENTITY]})
+
+    # Hold every slot, so the load of the change at 10 cannot issue
+    model.tap_issues.update(range(10, 30))
+    try:
+        for edge in range(30):
+            model.clock_edge(1 if edge >= 10 else 0, 0, [(0, 0)] * 4)
+    except ModelError as error:
+        assert "cannot land within 6 edges" in str(error), f"wrong error: {error}"
+        check("stopped at", model.edge, 16)
+    else:
+        raise AssertionError("a load held off past 6 edges was not caught")
 
 
 def stream_form(taps, window, smooth, gain, steps, blocks, initial_taps):
@@ -298,6 +401,9 @@ def main():
         except AssertionError as error:
             failed += 1
             print(f"{name} ... FAIL: {error}", flush=True)
+        except Exception as error:
+            failed += 1
+            print(f"{name} ... FAIL: {type(error).__name__}: {error}", flush=True)
     print(f"{len(tests) - failed} of {len(tests)} passed")
     sys.exit(1 if failed else 0)
 
