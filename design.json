@@ -6,6 +6,7 @@
     "rtl/imc_sram_256x64.sv",
     "rtl/imc_mbist_collar.sv",
     "rtl/imc_lane_input.sv",
+    "rtl/imc_booth_multiplier.sv",
     "rtl/imc_wl_fir.sv",
     "rtl/imc_correlator.sv",
     "rtl/imc_tap_store.sv",
@@ -24,27 +25,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_fabric", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_sample",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_sample_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "warthog_imc_tb",
-    "files": ["tb/warthog_imc_tb.sv"],
+    "files": [
+      "tb/warthog_imc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/imc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "imc_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "imc_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/warthog_imc/config.mk", "sdc": ["constraints/warthog_imc/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/warthog_imc/config.mk",
+    "sdc": [
+      "constraints/warthog_imc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,6 +6,7 @@
     "rtl/imc_sram_256x64.sv",
     "rtl/imc_mbist_collar.sv",
     "rtl/imc_lane_input.sv",
+    "rtl/imc_booth_multiplier.sv",
     "rtl/imc_wl_fir.sv",
     "rtl/imc_correlator.sv",
     "rtl/imc_tap_store.sv",
@@ -13,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 7.5, "target_ns": 7.5}
+    {
+      "port": "clk_sample",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
   ],
-  "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_sample_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "warthog_imc_tb",
     "files": [
@@ -33,17 +42,34 @@
       "tb/warthog_imc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/imc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/imc_lane/config.mk", "sdc": ["constraints/imc_lane/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/imc_lane/config.mk",
+    "sdc": [
+      "constraints/imc_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -61,4 +61,113 @@ module imc_lane #(
     output logic [TAPS-1:0]        mbist_fail
 );
 
+    logic                   in_valid;
+    logic [TAPS*12-1:0]     sample_i;
+    logic [TAPS*12-1:0]     sample_q;
+    logic [TAPS*64-1:0]     taps;
+    logic [7:0]             taps_state;
+    logic                   taps_new;
+    logic                   taps_loaded;
+    logic                   lane_new;
+    logic [7:0]             lane_state;
+
+    // tie off the scan outputs
+    // The flow stitches the scan chains and drives scan_out.
+    assign scan_out = 8'd0;
+
+    imc_lane_input #(
+        .TAPS (TAPS)
+    ) u_lane_input (
+        .clk         (clk_sample),
+        .rst_n       (rst_sample_n),
+        .test_enable (scan_en),
+        .lane_id     (lane_id),
+        .bc_valid    (bc_valid),
+        .bc_i0       (bc_i0),
+        .bc_q0       (bc_q0),
+        .bc_i1       (bc_i1),
+        .bc_q1       (bc_q1),
+        .bc_i2       (bc_i2),
+        .bc_q2       (bc_q2),
+        .bc_i3       (bc_i3),
+        .bc_q3       (bc_q3),
+        .in_valid    (in_valid),
+        .sample_i    (sample_i),
+        .sample_q    (sample_q)
+    );
+
+    imc_wl_fir #(
+        .TAPS (TAPS)
+    ) u_wl_fir (
+        .clk         (clk_sample),
+        .rst_n       (rst_sample_n),
+        .test_enable (scan_en),
+        .in_valid    (in_valid),
+        .sample_i    (sample_i),
+        .sample_q    (sample_q),
+        .taps        (taps),
+        .taps_state  (taps_state),
+        .taps_new    (taps_new),
+        .taps_loaded (taps_loaded),
+        .lane_valid  (lane_valid),
+        .lane_i      (lane_i),
+        .lane_q      (lane_q),
+        .lane_new    (lane_new),
+        .lane_state  (lane_state)
+    );
+
+    imc_correlator #(
+        .TAPS     (TAPS),
+        .NB_WIDTH (NB_WIDTH)
+    ) u_correlator (
+        .clk         (clk_sample),
+        .rst_n       (rst_sample_n),
+        .test_enable (scan_en),
+        .own_valid   (lane_valid),
+        .own_i       (lane_i),
+        .own_q       (lane_q),
+        .own_new     (lane_new),
+        .own_state   (lane_state),
+        .nb_valid    (nb_valid),
+        .nb_i        (nb_i),
+        .nb_q        (nb_q),
+        .cfg_adapt   (cfg_adapt),
+        .cfg_window  (cfg_window),
+        .corr_valid  (corr_valid),
+        .corr_beat   (corr_beat),
+        .corr_state  (corr_state),
+        .corr_data   (corr_data)
+    );
+
+    imc_tap_store #(
+        .TAPS (TAPS)
+    ) u_tap_store (
+        .clk         (clk_sample),
+        .rst_n       (rst_sample_n),
+        .test_enable (scan_en),
+        .lane_id     (lane_id),
+        .tune_state  (tune_state),
+        .tune_load   (tune_load),
+        .upd_valid   (upd_valid),
+        .upd_beat    (upd_beat),
+        .upd_state   (upd_state),
+        .upd_data    (upd_data),
+        .mem_req     (mem_req),
+        .mem_lane    (mem_lane),
+        .mem_write   (mem_write),
+        .mem_state   (mem_state),
+        .mem_word    (mem_word),
+        .mem_wdata   (mem_wdata),
+        .mem_ack     (mem_ack),
+        .mem_rdata   (mem_rdata),
+        .mbist_start (mbist_start),
+        .mbist_done  (mbist_done),
+        .mbist_fail  (mbist_fail),
+        .block_valid (in_valid),
+        .taps        (taps),
+        .taps_state  (taps_state),
+        .taps_new    (taps_new),
+        .taps_loaded (taps_loaded)
+    );
+
 endmodule
