@@ -1,0 +1,70 @@
+# imc_lane flow settings
+
+export DESIGN_NAME = imc_lane
+export PLATFORM = ihp-sg13g2
+
+LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LANE_FLOW_DIR)/../..)
+COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
+export LANE_FLOW_DIR COMMON_FLOW_DIR PROJECT_DIR
+
+# tap SRAM views
+export SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# corners
+export CORNERS = slow fast
+
+# constraints
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/imc_lane/func.sdc
+
+# synthesis
+include $(COMMON_FLOW_DIR)/design.mk
+LANE_RTL_LIST := $(call design_rtl,$(PROJECT_DIR)/designs/imc_lane.json)
+export VERILOG_FILES = $(wildcard $(addprefix $(PROJECT_DIR)/,$(LANE_RTL_LIST)))
+export SYNTH_HDL_FRONTEND = slang
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_CELL_GROWTH = 1.2
+export FLOORPLAN_ASPECT_RATIO = 1.5
+export FLOORPLAN_MARGIN = 5
+export SRAM_HALO = 10
+export SRAM_PIN_HALO = 20
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 0
+export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# power grid
+export PWR_NETS_VOLTAGES = VDD 1.2
+export GND_NETS_VOLTAGES = VSS 0.0
+
+# scan
+export SCAN_CHAINS = 8
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(LANE_FLOW_DIR)/fastroute.tcl

@@ -1,0 +1,8 @@
+# Global routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Reserve more of Metal2 and Metal3, where pin access and the via stacks of the grid crowd the tracks.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
