@@ -11,7 +11,8 @@ module imc_correlator #(
     input  logic                   own_valid,
     input  logic [13:0]            own_i,
     input  logic [13:0]            own_q,
-    input  logic                   own_new,
+    input  logic                   own_mark,
+    input  logic                   own_guard,
     input  logic [7:0]             own_state,
 
     input  logic                   nb_valid,
@@ -52,13 +53,15 @@ module imc_correlator #(
     logic                     delay_valid_q;
     logic [13:0]              delay_i_q;
     logic [13:0]              delay_q_q;
-    logic                     delay_new_q;
+    logic                     delay_mark_q;
+    logic                     delay_guard_q;
     logic [7:0]               delay_state_q;
 
     logic                     input_valid_q;
     logic [13:0]              input_i_q;
     logic [13:0]              input_q_q;
-    logic                     input_new_q;
+    logic                     input_mark_q;
+    logic                     input_guard_q;
     logic [7:0]               input_state_q;
     logic                     input_nb_valid_q;
     logic                     input_adapt_q;
@@ -93,6 +96,7 @@ module imc_correlator #(
     logic [11:0]              count_q;
     logic [3:0]               window_k_q;
     logic [11:0]              window_mask_q;
+    logic [7:0]               window_state_q;
     logic                     window_start;
     logic                     window_end;
     logic                     end_q;
@@ -116,13 +120,15 @@ module imc_correlator #(
             delay_valid_q <= 1'b0;
             delay_i_q <= 14'd0;
             delay_q_q <= 14'd0;
-            delay_new_q <= 1'b0;
+            delay_mark_q <= 1'b0;
+            delay_guard_q <= 1'b0;
             delay_state_q <= 8'd0;
         end else begin
             delay_valid_q <= own_valid;
             delay_i_q <= own_i;
             delay_q_q <= own_q;
-            delay_new_q <= own_new;
+            delay_mark_q <= own_mark;
+            delay_guard_q <= own_guard;
             delay_state_q <= own_state;
         end
     end
@@ -133,7 +139,8 @@ module imc_correlator #(
             input_valid_q <= 1'b0;
             input_i_q <= 14'd0;
             input_q_q <= 14'd0;
-            input_new_q <= 1'b0;
+            input_mark_q <= 1'b0;
+            input_guard_q <= 1'b0;
             input_state_q <= 8'd0;
             input_nb_valid_q <= 1'b0;
             input_adapt_q <= 1'b0;
@@ -146,7 +153,8 @@ module imc_correlator #(
             input_valid_q <= delay_valid_q;
             input_i_q <= delay_i_q;
             input_q_q <= delay_q_q;
-            input_new_q <= delay_new_q;
+            input_mark_q <= delay_mark_q;
+            input_guard_q <= delay_guard_q;
             input_state_q <= delay_state_q;
             input_nb_valid_q <= nb_valid;
             input_adapt_q <= cfg_adapt;
@@ -257,8 +265,8 @@ module imc_correlator #(
             product_state_q <= 8'd0;
             product_window_q <= 4'd0;
         end else begin
-            product_qualified_q <= input_valid_q && input_nb_valid_q && input_adapt_q;
-            product_discard_q <= input_valid_q && (input_new_q || !input_adapt_q);
+            product_qualified_q <= input_valid_q && input_nb_valid_q && input_adapt_q && !input_guard_q;
+            product_discard_q <= input_mark_q || (input_valid_q && !input_adapt_q);
             product_state_q <= input_state_q;
             product_window_q <= input_window_q;
         end
@@ -288,11 +296,11 @@ module imc_correlator #(
     end
 
     // accumulate the window
-    // A block with new taps or with adaptation off drops the window in progress, and a
-    // qualified block with new taps starts the next one. A window keeps the length K of its
-    // first block, and its totals start at the rounding term 2^(K+11), so that neither the
-    // length compare nor the rounding lies on the adder path.
-    assign window_start = (count_q == 12'd0) || term_discard_q;
+    // A marked cycle or a block with adaptation off drops the window in progress. Neither is
+    // ever qualified, so the next qualified block opens a new window. A window keeps the
+    // length K and the state of its first block, and its totals start at the rounding term
+    // 2^(K+11), so that neither the length compare nor the rounding lies on the adder path.
+    assign window_start = (count_q == 12'd0);
     assign window_end = term_qualified_q && (window_start ? (term_window_q == 4'd0) : (count_q >= window_mask_q));
     assign rounding = ACC_WIDTH'(1) << (term_window_q + 5'd11);
 
@@ -311,6 +319,7 @@ module imc_correlator #(
             end
             window_k_q <= 4'd0;
             window_mask_q <= 12'd0;
+            window_state_q <= 8'd0;
         end else begin
             for (int t = 0; t < TAPS; t++) begin
                 c_total_q[t] <= (window_start ? rounding : c_total_q[t]) + extend(c_term_q[t]);
@@ -319,6 +328,7 @@ module imc_correlator #(
             if (window_start) begin
                 window_k_q <= term_window_q;
                 window_mask_q <= (term_window_q >= 4'd12) ? 12'hFFF : 12'((13'd1 << term_window_q) - 13'd1);
+                window_state_q <= term_state_q;
             end
         end
     end
@@ -330,14 +340,14 @@ module imc_correlator #(
             end_state_q <= 8'd0;
             end_window_q <= 4'd0;
         end else begin
-            if (term_qualified_q) begin
-                count_q <= window_end ? 12'd0 : (window_start ? 12'd1 : count_q + 12'd1);
-            end else if (term_discard_q) begin
+            if (term_discard_q) begin
                 count_q <= 12'd0;
+            end else if (term_qualified_q) begin
+                count_q <= window_end ? 12'd0 : count_q + 12'd1;
             end
             end_q <= window_end;
             if (window_end) begin
-                end_state_q <= term_state_q;
+                end_state_q <= window_start ? term_state_q : window_state_q;
                 end_window_q <= window_start ? term_window_q : window_k_q;
             end
         end
@@ -387,5 +397,18 @@ module imc_correlator #(
     assign corr_beat = corr_beat_q;
     assign corr_state = corr_state_q;
     assign corr_data = corr_data_q;
+
+    // check the load guard
+    // Every block of a window must have been filtered with the taps of the window's state.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(term_qualified_q && term_discard_q))
+                else $error("correlator: qualified block on a discard");
+            if (term_qualified_q && !window_start) begin
+                assert (term_state_q == window_state_q)
+                    else $error("correlator: block filtered in state %0d joins a window of state %0d", term_state_q, window_state_q);
+            end
+        end
+    end
 
 endmodule

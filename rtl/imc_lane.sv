@@ -62,13 +62,15 @@ module imc_lane #(
 );
 
     logic                   in_valid;
+    logic                   in_mark;
+    logic                   in_guard;
     logic [TAPS*12-1:0]     sample_i;
     logic [TAPS*12-1:0]     sample_q;
     logic [TAPS*64-1:0]     taps;
     logic [7:0]             taps_state;
-    logic                   taps_new;
     logic                   taps_loaded;
-    logic                   lane_new;
+    logic                   lane_mark;
+    logic                   lane_guard;
     logic [7:0]             lane_state;
 
     // tie off the scan outputs
@@ -91,7 +93,10 @@ module imc_lane #(
         .bc_q2       (bc_q2),
         .bc_i3       (bc_i3),
         .bc_q3       (bc_q3),
+        .tune_load   (tune_load),
         .in_valid    (in_valid),
+        .in_mark     (in_mark),
+        .in_guard    (in_guard),
         .sample_i    (sample_i),
         .sample_q    (sample_q)
     );
@@ -103,16 +108,18 @@ module imc_lane #(
         .rst_n       (rst_sample_n),
         .test_enable (scan_en),
         .in_valid    (in_valid),
+        .in_mark     (in_mark),
+        .in_guard    (in_guard),
         .sample_i    (sample_i),
         .sample_q    (sample_q),
         .taps        (taps),
         .taps_state  (taps_state),
-        .taps_new    (taps_new),
         .taps_loaded (taps_loaded),
         .lane_valid  (lane_valid),
         .lane_i      (lane_i),
         .lane_q      (lane_q),
-        .lane_new    (lane_new),
+        .lane_mark   (lane_mark),
+        .lane_guard  (lane_guard),
         .lane_state  (lane_state)
     );
 
@@ -126,7 +133,8 @@ module imc_lane #(
         .own_valid   (lane_valid),
         .own_i       (lane_i),
         .own_q       (lane_q),
-        .own_new     (lane_new),
+        .own_mark    (lane_mark),
+        .own_guard   (lane_guard),
         .own_state   (lane_state),
         .nb_valid    (nb_valid),
         .nb_i        (nb_i),
@@ -163,11 +171,22 @@ module imc_lane #(
         .mbist_start (mbist_start),
         .mbist_done  (mbist_done),
         .mbist_fail  (mbist_fail),
-        .block_valid (in_valid),
         .taps        (taps),
         .taps_state  (taps_state),
-        .taps_new    (taps_new),
         .taps_loaded (taps_loaded)
     );
+
+    // check that the lane number is static
+    // The constraints declare the paths from lane_id false because the top ties it to a
+    // constant. This assertion is the testbench evidence for that exception.
+    logic [1:0] lane_id_seen_q;
+
+    always_ff @(posedge clk_sample) begin
+        lane_id_seen_q <= lane_id;
+        if (rst_sample_n) begin
+            assert (lane_id == lane_id_seen_q)
+                else $error("lane: lane_id changed from %0d to %0d out of reset", lane_id_seen_q, lane_id);
+        end
+    end
 
 endmodule

@@ -18,23 +18,36 @@ module imc_lane_input #(
     input  logic [11:0]          bc_i3,
     input  logic [11:0]          bc_q3,
 
+    input  logic                 tune_load,
+
     output logic                 in_valid,
+    output logic                 in_mark,
+    output logic                 in_guard,
     output logic [TAPS*12-1:0]   sample_i,
     output logic [TAPS*12-1:0]   sample_q
 );
 
-    // Tap t of lane p reaches back to lane p - t + 4 of the previous block, so only
-    // lanes 5 - TAPS to 3 are ever read from the hold register.
-    localparam int HOLD_FIRST = 5 - TAPS;
+    // Blocks whose edge 1 falls on the load request or in the 7 edges after it are not qualified.
+    localparam logic [2:0] GUARD_AFTER = 3'd7;
 
+    logic [11:0] port_i [4];
+    logic [11:0] port_q [4];
     logic        input_clk;
     logic        in_valid_q;
-    logic [11:0] current_i_q [4];
-    logic [11:0] current_q_q [4];
-    logic [11:0] hold_i_q [4];
-    logic [11:0] hold_q_q [4];
+    logic        in_mark_q;
+    logic        in_guard_q;
+    logic [2:0]  guard_count_q;
 
-    // register the broadcast block and keep the previous one
+    assign port_i[0] = bc_i0;
+    assign port_q[0] = bc_q0;
+    assign port_i[1] = bc_i1;
+    assign port_q[1] = bc_q1;
+    assign port_i[2] = bc_i2;
+    assign port_q[2] = bc_q2;
+    assign port_i[3] = bc_i3;
+    assign port_q[3] = bc_q3;
+
+    // gate the sample registers on the block valid
     imc_clock_gate u_input_gate (
         .clk         (clk),
         .enable      (bc_valid),
@@ -42,59 +55,80 @@ module imc_lane_input #(
         .gated_clk   (input_clk)
     );
 
-    always_ff @(posedge input_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                current_i_q[lane] <= 12'd0;
-                current_q_q[lane] <= 12'd0;
+    // select x(4m + p - t) at the port for each tap
+    // The selection sits in front of the input register, so the multipliers start at a
+    // register. Tap t of lane p < t reaches lane p - t + 4 of the previous valid block,
+    // which its hold register keeps from that block's own selection.
+    for (genvar t = 0; t < TAPS; t++) begin : gen_tap
+        logic [1:0]  source_lane;
+        logic [11:0] selected_i;
+        logic [11:0] selected_q;
+        logic [11:0] operand_i_q;
+        logic [11:0] operand_q_q;
+
+        assign source_lane = lane_id - 2'(t);
+        assign selected_i = port_i[source_lane];
+        assign selected_q = port_q[source_lane];
+
+        if (t == 0) begin : gen_current
+            always_ff @(posedge input_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    operand_i_q <= 12'd0;
+                    operand_q_q <= 12'd0;
+                end else begin
+                    operand_i_q <= selected_i;
+                    operand_q_q <= selected_q;
+                end
             end
-            for (int lane = HOLD_FIRST; lane < 4; lane++) begin
-                hold_i_q[lane] <= 12'd0;
-                hold_q_q[lane] <= 12'd0;
-            end
-        end else begin
-            current_i_q[0] <= bc_i0;
-            current_q_q[0] <= bc_q0;
-            current_i_q[1] <= bc_i1;
-            current_q_q[1] <= bc_q1;
-            current_i_q[2] <= bc_i2;
-            current_q_q[2] <= bc_q2;
-            current_i_q[3] <= bc_i3;
-            current_q_q[3] <= bc_q3;
-            for (int lane = HOLD_FIRST; lane < 4; lane++) begin
-                hold_i_q[lane] <= current_i_q[lane];
-                hold_q_q[lane] <= current_q_q[lane];
+        end else begin : gen_reach_back
+            logic        reach_back;
+            logic [11:0] hold_i_q;
+            logic [11:0] hold_q_q;
+
+            assign reach_back = (lane_id < 2'(t));
+
+            always_ff @(posedge input_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    operand_i_q <= 12'd0;
+                    operand_q_q <= 12'd0;
+                    hold_i_q <= 12'd0;
+                    hold_q_q <= 12'd0;
+                end else begin
+                    operand_i_q <= reach_back ? hold_i_q : selected_i;
+                    operand_q_q <= reach_back ? hold_q_q : selected_q;
+                    hold_i_q <= selected_i;
+                    hold_q_q <= selected_q;
+                end
             end
         end
+
+        assign sample_i[12*t +: 12] = operand_i_q;
+        assign sample_q[12*t +: 12] = operand_q_q;
     end
 
+    // mark the load request and guard the blocks after it
+    // Both follow every cycle, valid or not, so that all four lanes discard and
+    // reopen their windows on the same edges.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid_q <= 1'b0;
+            in_mark_q <= 1'b0;
+            in_guard_q <= 1'b0;
+            guard_count_q <= 3'd0;
         end else begin
             in_valid_q <= bc_valid;
+            in_mark_q <= tune_load;
+            in_guard_q <= tune_load || (guard_count_q != 3'd0);
+            if (tune_load) begin
+                guard_count_q <= GUARD_AFTER;
+            end else if (guard_count_q != 3'd0) begin
+                guard_count_q <= guard_count_q - 3'd1;
+            end
         end
     end
 
     assign in_valid = in_valid_q;
-
-    // select x(4m + p - t) for each tap
-    for (genvar t = 0; t < TAPS; t++) begin : gen_tap
-        logic [11:0] candidate_i [4];
-        logic [11:0] candidate_q [4];
-
-        for (genvar p = 0; p < 4; p++) begin : gen_lane
-            if (p >= t) begin : gen_current
-                assign candidate_i[p] = current_i_q[p-t];
-                assign candidate_q[p] = current_q_q[p-t];
-            end else begin : gen_previous
-                assign candidate_i[p] = hold_i_q[p-t+4];
-                assign candidate_q[p] = hold_q_q[p-t+4];
-            end
-        end
-
-        assign sample_i[12*t +: 12] = candidate_i[lane_id];
-        assign sample_q[12*t +: 12] = candidate_q[lane_id];
-    end
+    assign in_mark = in_mark_q;
+    assign in_guard = in_guard_q;
 
 endmodule

@@ -29,10 +29,8 @@ module imc_tap_store #(
     output logic                   mbist_done,
     output logic [TAPS-1:0]        mbist_fail,
 
-    input  logic                   block_valid,
     output logic [TAPS*64-1:0]     taps,
     output logic [7:0]             taps_state,
-    output logic                   taps_new,
     output logic                   taps_loaded
 );
 
@@ -138,6 +136,7 @@ module imc_tap_store #(
     logic [7:0]               cmd_state_q;
     logic [DELTA_WIDTH-1:0]   cmd_c_q;
     logic [DELTA_WIDTH-1:0]   cmd_d_q;
+    logic                     cmd_merge_q;
     logic [1:0]               cmd_type;
     logic [7:0]               cmd_state;
     logic                     cmd_delta_enable;
@@ -176,7 +175,6 @@ module imc_tap_store #(
     // working registers
     logic [WORD_WIDTH-1:0]    work_taps_q;
     logic [7:0]               work_state_q;
-    logic                     work_new_q;
     logic                     work_loaded_q;
     logic                     land_load;
     logic                     land_load_direct;
@@ -244,6 +242,8 @@ module imc_tap_store #(
     end
 
     // hold the newest load request
+    // A request still waiting when BIST starts is dropped, since the end of BIST loads the
+    // present state.
     assign load_request = tune_load || load_wait_q;
     assign load_state = tune_load ? tune_state : load_state_q;
 
@@ -252,7 +252,7 @@ module imc_tap_store #(
             load_wait_q <= 1'b0;
             load_state_q <= 8'd0;
         end else begin
-            load_wait_q <= load_request && !pick_load;
+            load_wait_q <= load_request && !pick_load && !bist_begin;
             if (tune_load) begin
                 load_state_q <= tune_state;
             end
@@ -366,13 +366,26 @@ module imc_tap_store #(
         .gated_clk   (cmd_delta_clk)
     );
 
+    // An update that arrives while the pending one can issue leaves merged with it. Its d'
+    // is added into the pending delta on the way to the read stage, where the pending and
+    // beat 1 registers still hold both deltas, so that no adder sits on upd_data.
     always_ff @(posedge cmd_delta_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_c_q <= '0;
             cmd_d_q <= '0;
+            cmd_merge_q <= 1'b0;
+        end else if (!pend_full_q) begin
+            cmd_c_q <= beat0_c_q;
+            cmd_d_q <= upd_data;
+            cmd_merge_q <= 1'b0;
+        end else if (port_update) begin
+            cmd_c_q <= pend_c_merged;
+            cmd_d_q <= upd_data;
+            cmd_merge_q <= 1'b1;
         end else begin
-            cmd_c_q <= pend_full_q ? pend_c_now : beat0_c_q;
-            cmd_d_q <= pend_full_q ? pend_d_now : upd_data;
+            cmd_c_q <= pend_c_now;
+            cmd_d_q <= pend_d_now;
+            cmd_merge_q <= 1'b0;
         end
     end
 
@@ -409,7 +422,7 @@ module imc_tap_store #(
             rd_d_q <= '0;
         end else begin
             rd_c_q <= cmd_c_q;
-            rd_d_q <= cmd_d_q;
+            rd_d_q <= cmd_merge_q ? pend_d_merged : cmd_d_q;
         end
     end
 
@@ -527,24 +540,15 @@ module imc_tap_store #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             work_state_q <= 8'd0;
-            work_new_q <= 1'b0;
             work_loaded_q <= 1'b0;
-        end else begin
-            if (land_load) begin
-                work_state_q <= rd_state_q;
-                work_loaded_q <= 1'b1;
-            end
-            if (land_load || (land_write && dat_type_q == CMD_COMMIT)) begin
-                work_new_q <= 1'b1;
-            end else if (block_valid) begin
-                work_new_q <= 1'b0;
-            end
+        end else if (land_load) begin
+            work_state_q <= rd_state_q;
+            work_loaded_q <= 1'b1;
         end
     end
 
     assign taps = work_taps_q;
     assign taps_state = work_state_q;
-    assign taps_new = work_new_q;
     assign taps_loaded = work_loaded_q;
 
     // fill the snapshot on a fetch
@@ -606,10 +610,10 @@ module imc_tap_store #(
     assign mem_rdata = mem_rdata_q;
 
     // hold a displaced update and merge later ones of its state
-    // A later update of the pending state is added one edge after it arrives, from the beat
-    // registers, so that no adder sits on the path from the upd_ ports. The pending update
-    // can issue on that edge and then takes the merged delta directly.
-    assign pend_take_port = port_update && (pend_full_q ? pick_update : !pick_update);
+    // A later update of the pending state that cannot issue is added one edge after it
+    // arrives, from the beat registers, and the pending update can issue on that edge with
+    // the merged delta. One that arrives at a free slot issues at once with the pending one.
+    assign pend_take_port = port_update && !pend_full_q && !pick_update;
     assign pend_merge = port_update && pend_full_q && !pick_update && (upd_state == pend_state_q);
     assign pend_enable = pend_take_port || merge_due_q;
 
@@ -840,6 +844,15 @@ module imc_tap_store #(
     logic       dat_late_q;
     logic       wr_late_q;
     logic       wr_rmw_q;
+    logic       load_open_q;
+    logic [2:0] load_age_q;
+    logic       load_cmd_newest_q;
+    logic       load_rd_newest_q;
+    logic       load_lands;
+
+    // A load lands when its read stage passes on to the working registers, unless a newer
+    // request arrives on that edge.
+    assign load_lands = land_load && load_rd_newest_q && !tune_load;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -854,6 +867,10 @@ module imc_tap_store #(
             dat_late_q <= 1'b0;
             wr_late_q <= 1'b0;
             wr_rmw_q <= 1'b0;
+            load_open_q <= 1'b0;
+            load_age_q <= 3'd0;
+            load_cmd_newest_q <= 1'b0;
+            load_rd_newest_q <= 1'b0;
         end else begin
             check_read_valid_q[0] <= sram_men && sram_ren;
             check_read_addr_q[0] <= sram_addr;
@@ -885,6 +902,17 @@ module imc_tap_store #(
                 wr_late_q <= dat_late_q;
                 wr_rmw_q <= (dat_type_q == CMD_UPDATE);
             end
+
+            if (tune_load && !bist_block) begin
+                load_open_q <= 1'b1;
+                load_age_q <= 3'd0;
+            end else if (bist_begin || load_lands) begin
+                load_open_q <= 1'b0;
+            end else if (load_open_q && load_age_q != 3'd7) begin
+                load_age_q <= load_age_q + 3'd1;
+            end
+            load_cmd_newest_q <= pick_load;
+            load_rd_newest_q <= load_cmd_newest_q && !tune_load;
         end
     end
 
@@ -898,9 +926,23 @@ module imc_tap_store #(
                 assert (!wr_late_q)
                     else $error("tap store: update of state %0d written more than 5 edges after its beat 1", wr_state_q);
             end
-            if (port_update && pend_full_q && !pick_update) begin
+            if (port_update && pend_full_q) begin
                 assert (upd_state == pend_state_q)
                     else $error("tap store: update of state %0d meets a pending update of state %0d", upd_state, pend_state_q);
+                assert (!merge_due_q)
+                    else $error("tap store: update beat 1 on two successive edges");
+            end
+            assert (!(tune_load && bist_busy_q))
+                else $error("tap store: load request while BIST runs");
+            if (load_open_q && !tune_load && !bist_block) begin
+                if (load_wait_q && load_age_q >= 3'd3) begin
+                    assert (pick_load)
+                        else $error("tap store: load of state %0d not issued within 4 edges of its request", load_state_q);
+                end
+                if (load_age_q >= 3'd5) begin
+                    assert (load_lands)
+                        else $error("tap store: load not in the working registers within 6 edges of its request");
+                end
             end
         end
     end

@@ -8,18 +8,20 @@ module imc_wl_fir #(
     input  logic                 test_enable,
 
     input  logic                 in_valid,
+    input  logic                 in_mark,
+    input  logic                 in_guard,
     input  logic [TAPS*12-1:0]   sample_i,
     input  logic [TAPS*12-1:0]   sample_q,
 
     input  logic [TAPS*64-1:0]   taps,
     input  logic [7:0]           taps_state,
-    input  logic                 taps_new,
     input  logic                 taps_loaded,
 
     output logic                 lane_valid,
     output logic [13:0]          lane_i,
     output logic [13:0]          lane_q,
-    output logic                 lane_new,
+    output logic                 lane_mark,
+    output logic                 lane_guard,
     output logic [7:0]           lane_state
 );
 
@@ -59,19 +61,23 @@ module imc_wl_fir #(
     logic                     output_clk;
 
     logic                     multiply_valid_q;
-    logic                     multiply_new_q;
+    logic                     multiply_mark_q;
+    logic                     multiply_guard_q;
     logic                     multiply_loaded_q;
     logic [7:0]               multiply_state_q;
     logic                     product_valid_q;
-    logic                     product_new_q;
+    logic                     product_mark_q;
+    logic                     product_guard_q;
     logic                     product_loaded_q;
     logic [7:0]               product_state_q;
     logic                     total_valid_q;
-    logic                     total_new_q;
+    logic                     total_mark_q;
+    logic                     total_guard_q;
     logic                     total_loaded_q;
     logic [7:0]               total_state_q;
     logic                     lane_valid_q;
-    logic                     lane_new_q;
+    logic                     lane_mark_q;
+    logic                     lane_guard_q;
     logic [7:0]               lane_state_q;
 
     // multiply each sample by its coefficients, first stage
@@ -102,7 +108,8 @@ module imc_wl_fir #(
                 partial_carry_q[k] <= '0;
             end
             multiply_valid_q <= 1'b0;
-            multiply_new_q <= 1'b0;
+            multiply_mark_q <= 1'b0;
+            multiply_guard_q <= 1'b0;
             multiply_loaded_q <= 1'b0;
             multiply_state_q <= 8'd0;
         end else begin
@@ -111,7 +118,8 @@ module imc_wl_fir #(
                 partial_carry_q[k] <= partial_carry[k];
             end
             multiply_valid_q <= in_valid;
-            multiply_new_q <= in_valid && taps_new;
+            multiply_mark_q <= in_mark;
+            multiply_guard_q <= in_guard;
             multiply_loaded_q <= taps_loaded;
             multiply_state_q <= taps_state;
         end
@@ -124,7 +132,8 @@ module imc_wl_fir #(
                 product_q[k] <= '0;
             end
             product_valid_q <= 1'b0;
-            product_new_q <= 1'b0;
+            product_mark_q <= 1'b0;
+            product_guard_q <= 1'b0;
             product_loaded_q <= 1'b0;
             product_state_q <= 8'd0;
         end else begin
@@ -132,7 +141,8 @@ module imc_wl_fir #(
                 product_q[k] <= partial_sum_q[k] + partial_carry_q[k];
             end
             product_valid_q <= multiply_valid_q;
-            product_new_q <= multiply_new_q;
+            product_mark_q <= multiply_mark_q;
+            product_guard_q <= multiply_guard_q;
             product_loaded_q <= multiply_loaded_q;
             product_state_q <= multiply_state_q;
         end
@@ -153,14 +163,16 @@ module imc_wl_fir #(
             total_i_q <= '0;
             total_q_q <= '0;
             total_valid_q <= 1'b0;
-            total_new_q <= 1'b0;
+            total_mark_q <= 1'b0;
+            total_guard_q <= 1'b0;
             total_loaded_q <= 1'b0;
             total_state_q <= 8'd0;
         end else begin
             total_i_q <= total_i;
             total_q_q <= total_q;
             total_valid_q <= product_valid_q;
-            total_new_q <= product_new_q;
+            total_mark_q <= product_mark_q;
+            total_guard_q <= product_guard_q;
             total_loaded_q <= product_loaded_q;
             total_state_q <= product_state_q;
         end
@@ -190,11 +202,13 @@ module imc_wl_fir #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_valid_q <= 1'b0;
-            lane_new_q <= 1'b0;
+            lane_mark_q <= 1'b0;
+            lane_guard_q <= 1'b0;
             lane_state_q <= 8'd0;
         end else begin
             lane_valid_q <= output_enable;
-            lane_new_q <= total_new_q;
+            lane_mark_q <= total_mark_q;
+            lane_guard_q <= total_guard_q;
             lane_state_q <= total_state_q;
         end
     end
@@ -202,7 +216,8 @@ module imc_wl_fir #(
     assign lane_valid = lane_valid_q;
     assign lane_i = lane_i_q;
     assign lane_q = lane_q_q;
-    assign lane_new = lane_new_q;
+    assign lane_mark = lane_mark_q;
+    assign lane_guard = lane_guard_q;
     assign lane_state = lane_state_q;
 
 endmodule

@@ -11,7 +11,7 @@ status=0
 
 for taps in 1 2 3; do
     echo "build: TAPS $taps, verilator into $build/taps$taps"
-    if ! verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary -j 4 --timing --assert -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -GTAPS=$taps --top-module tb_lane -Mdir "$build/taps$taps" -o sim "$here/tb_lane.sv" \
             "$root"/rtl/imc_lane.sv "$root"/rtl/imc_lane_input.sv "$root"/rtl/imc_wl_fir.sv \
             "$root"/rtl/imc_correlator.sv "$root"/rtl/imc_booth_multiplier.sv "$root"/rtl/imc_tap_store.sv \
@@ -30,16 +30,36 @@ for taps in 1 2 3; do
     done
 done
 
-for fault in wrong_rounding late_reference; do
-    echo "run: $fault, the checks must fail"
-    "$build/taps2/sim" +lane=1 +$fault > "$build/$fault.log" 2>&1
-    if grep -q "^FAIL" "$build/$fault.log"; then
-        echo "  checks failed as expected"
-    else
-        echo "  checks did not fail"
-        status=1
-    fi
+for fault in wrong_rounding late_reference old_window_rule short_guard commit_discards; do
+    for lane in 0 3; do
+        echo "run: $fault at lane $lane, the checks must fail"
+        "$build/taps2/sim" +lane=$lane +$fault > "$build/${fault}_lane$lane.log" 2>&1
+        if grep -q "^FAIL" "$build/${fault}_lane$lane.log"; then
+            echo "  checks failed as expected"
+        else
+            echo "  checks did not fail"
+            status=1
+        fi
+    done
 done
+
+echo "run: lane_id changed after reset, the assertion must fire"
+"$build/taps2/sim" +lane=2 +change_lane_id > "$build/change_lane_id.log" 2>&1
+if grep -q "lane_id changed" "$build/change_lane_id.log"; then
+    echo "  assertion fired as expected"
+else
+    echo "  assertion did not fire"
+    status=1
+fi
+
+echo "run: load guard cut to one cycle, the window assertion must fire"
+"$build/taps2/sim" +lane=1 +no_guard > "$build/no_guard.log" 2>&1
+if grep -q "joins a window" "$build/no_guard.log"; then
+    echo "  assertion fired as expected"
+else
+    echo "  assertion did not fire"
+    status=1
+fi
 
 if [ $status -eq 0 ]; then
     echo "PASS: lane unit test"

@@ -1,4 +1,4 @@
-// Lane partition unit test: input selection, filter and correlator against a reference
+// Lane partition unit test
 
 `timescale 1ns/1ps
 
@@ -9,6 +9,13 @@ module tb_lane;
     localparam int WORD_WIDTH = TAPS * 64;
 
     typedef logic [WORD_WIDTH-1:0] word_t;
+
+    typedef struct {
+        logic [7:0]  state;
+        logic [2:0]  word;
+        logic [31:0] wdata;
+        word_t       value;
+    } request_t;
 
     logic                   clk = 1'b0;
     logic                   rst_n = 1'b0;
@@ -97,6 +104,7 @@ module tb_lane;
     int          coefficient_range = 32768;
     bit          adapt_setting = 1'b0;
     logic [3:0]  window_setting = 4'd1;
+    bit          zero_samples = 1'b0;
 
     // reference state
     int          edge_now = 0;
@@ -108,14 +116,23 @@ module tb_lane;
     word_t       taps_model = '0;
     int          taps_state_model = 0;
     bit          loaded_model = 1'b0;
-    bit          new_model = 1'b0;
     int          landing [int];
+    int          commit_state [int];
+    word_t       commit_value [int];
+    request_t    request_at [int];
+    int          guard_until = -1;
+    int          guard_cycles = 8;
+    bit          old_window_rule = 1'b0;
+    bit          commit_discards = 1'b0;
+    bit          new_model = 1'b0;
     int          previous_i [4] = '{0, 0, 0, 0};
     int          previous_q [4] = '{0, 0, 0, 0};
     bit          in_valid_model = 1'b0;
 
     // reference outputs per edge
     bit          block_valid [int];
+    bit          block_mark [int];
+    bit          block_guard [int];
     bit          block_new [int];
     int          block_state [int];
     int          block_i [int];
@@ -135,6 +152,7 @@ module tb_lane;
     // window reference
     int          window_count = 0;
     int          window_k = 0;
+    int          window_state = 0;
     longint      c_sum [TAPS];
     longint      d_sum [TAPS];
 
@@ -182,20 +200,31 @@ module tb_lane;
         int p;
 
         // working registers as the block in the input register sees them
+        // new_model follows the earlier rule, which the +old_window_rule run puts back.
         if (landing.exists(e)) begin
             taps_model = state_word[landing[e]];
             taps_state_model = landing[e];
             loaded_model = 1'b1;
             new_model = 1'b1;
+        end else if (commit_state.exists(e) && commit_state[e] == taps_state_model) begin
+            taps_model = commit_value[e];
+            new_model = commit_discards;
         end else if (in_valid_model) begin
             new_model = 1'b0;
         end
         in_valid_model = bc_valid;
 
+        // mark the load request and guard the blocks after it
+        if (tune_load) begin
+            guard_until = e + guard_cycles - 1;
+        end
+        block_mark[e] = tune_load && !old_window_rule;
+        block_guard[e] = (e <= guard_until) && !old_window_rule;
+
         // filter the block sampled at this edge
         p = lane_id;
         block_valid[e] = bc_valid && loaded_model;
-        block_new[e] = new_model;
+        block_new[e] = new_model && (old_window_rule || commit_discards);
         block_state[e] = taps_state_model;
         if (bc_valid) begin
             for (int t = 0; t < TAPS; t++) begin
@@ -237,13 +266,17 @@ module tb_lane;
             int  mask;
             int  base;
             b = e - 6;
-            qualified = block_valid[b] && nb_valid && cfg_adapt;
+            if (block_mark[b]) begin
+                window_count = 0;
+            end
+            qualified = block_valid[b] && nb_valid && cfg_adapt && !block_guard[b];
             discard = block_valid[b] && (block_new[b] || !cfg_adapt);
             start = (window_count == 0) || discard;
             if (qualified) begin
                 base = start ? 0 : window_count;
                 if (start) begin
                     window_k = cfg_window;
+                    window_state = block_state[b];
                 end
                 mask = (window_k >= 12) ? 4095 : (1 << window_k) - 1;
                 for (int t = 0; t < TAPS; t++) begin
@@ -274,11 +307,11 @@ module tb_lane;
                     end
                     expect_corr[b + 10] = 1'b1;
                     expect_beat[b + 10] = 1'b0;
-                    expect_state[b + 10] = block_state[b];
+                    expect_state[b + 10] = window_state;
                     expect_data[b + 10] = c_data;
                     expect_corr[b + 11] = 1'b1;
                     expect_beat[b + 11] = 1'b1;
-                    expect_state[b + 11] = block_state[b];
+                    expect_state[b + 11] = window_state;
                     expect_data[b + 11] = d_data;
                     windows++;
                     window_count = 0;
@@ -305,7 +338,7 @@ module tb_lane;
         end
         if (corr_valid !== expect_corr.exists(e)) begin
             errors++;
-            if (errors < 20) $display("  FAIL at edge %0d: corr_valid %b, expected %b", e, corr_valid, expect_corr.exists(e));
+            if (errors < 20) $display("  FAIL at edge %0d: corr_valid %b, expected %0d", e, corr_valid, expect_corr.exists(e));
         end else if (corr_valid) begin
             corr_checks++;
             if (corr_beat !== expect_beat[e] || corr_state != 8'(expect_state[e]) || corr_data !== expect_data[e]) begin
@@ -324,8 +357,19 @@ module tb_lane;
         cfg_window = window_setting;
         bc_valid = ($urandom_range(99) < valid_percent);
         for (int lane = 0; lane < 4; lane++) begin
-            bc_i[lane] = 12'($urandom);
-            bc_q[lane] = 12'($urandom);
+            bc_i[lane] = zero_samples ? 12'd0 : 12'($urandom);
+            bc_q[lane] = zero_samples ? 12'd0 : 12'($urandom);
+        end
+        mem_req = request_at.exists(e);
+        if (mem_req) begin
+            mem_write = 1'b1;
+            mem_state = request_at[e].state;
+            mem_word = request_at[e].word;
+            mem_wdata = request_at[e].wdata;
+            if (request_at[e].word == 3'(2 * TAPS - 1)) begin
+                commit_state[e + 4] = request_at[e].state;
+                commit_value[e + 4] = request_at[e].value;
+            end
         end
         nb_valid = ($urandom_range(99) < nb_valid_percent);
         nb_i = NB_WIDTH'({$urandom, $urandom});
@@ -363,6 +407,15 @@ module tb_lane;
         end
     endtask
 
+    // commit a state word during the stream, one bus word every 6 edges
+    task automatic commit_in_stream(input int state, input word_t value);
+        for (int w = 0; w < 2 * TAPS; w++) begin
+            request_at[edge_now + 2] = '{8'(state), 3'(w), value[32*w +: 32], value};
+            stream(6);
+        end
+        state_word[state] = value;
+    endtask
+
     task automatic load_at_next_edge(input int state);
         @(negedge clk);
         check_edge(edge_now);
@@ -387,6 +440,18 @@ module tb_lane;
             $display("note: reference one edge late to show that the checks fail");
             latency = 5;
         end
+        if ($test$plusargs("old_window_rule")) begin
+            $display("note: reference discards on the first block with new taps and has no guard, to show that the checks fail");
+            old_window_rule = 1'b1;
+        end
+        if ($test$plusargs("short_guard")) begin
+            $display("note: reference guard of 7 cycles to show that the checks fail");
+            guard_cycles = 7;
+        end
+        if ($test$plusargs("commit_discards")) begin
+            $display("note: reference discards the window on a commit to the current state, to show that the checks fail");
+            commit_discards = 1'b1;
+        end
         for (int l = 0; l < 4; l++) begin
             bc_i[l] = 12'd0;
             bc_q[l] = 12'd0;
@@ -394,6 +459,10 @@ module tb_lane;
         for (int t = 0; t < TAPS; t++) begin
             c_sum[t] = 0;
             d_sum[t] = 0;
+        end
+        if ($test$plusargs("no_guard")) begin
+            $display("note: load guard cut to the marked cycle to show the window assertion");
+            force u_dut.u_lane_input.guard_count_q = 3'd0;
         end
         $display("test: TAPS %0d, lane %0d", TAPS, lane);
         repeat (2) @(negedge clk);
@@ -406,10 +475,21 @@ module tb_lane;
         store_word(30, random_word());
 
         $display("phase: blocks before the first load are not valid");
-        stream(12);
-        load_at_next_edge(10);
+        zero_samples = 1'b1;
+        valid_percent = 100;
+        nb_valid_percent = 100;
         adapt_setting = 1'b1;
         window_setting = 4'd1;
+        stream(12);
+        load_at_next_edge(10);
+        $display("phase: first valid block after the load guard opens a window");
+        valid_percent = 0;
+        stream(9);
+        zero_samples = 1'b0;
+        valid_percent = 100;
+        stream(20);
+        valid_percent = 85;
+        nb_valid_percent = 95;
         $display("phase: small taps, window of 2");
         stream(300);
         $display("phase: state change to full-scale taps");
@@ -433,7 +513,33 @@ module tb_lane;
         stream(3);
         load_at_next_edge(30);
         stream(200);
+        $display("phase: state changes in gaps of adc_valid");
+        valid_percent = 30;
+        window_setting = 4'd2;
+        for (int k = 0; k < 40; k++) begin
+            int gap;
+            // Keep two requests 2 or at least 4 edges apart, so that every load lands 2 edges after it.
+            gap = $urandom_range(13) + 1;
+            load_at_next_edge((k % 2 == 0) ? 20 : 30);
+            stream((gap == 2) ? 1 : gap);
+        end
+        stream(100);
+        $display("phase: commit to the current state inside a window");
+        valid_percent = 100;
+        window_setting = 4'd3;
+        stream(13);
+        commit_in_stream(30, random_word());
+        stream(60);
+        valid_percent = 60;
+        commit_in_stream(30, random_word());
+        stream(200);
+        if ($test$plusargs("change_lane_id")) begin
+            $display("note: lane_id changed out of reset to show the assertion");
+            lane_id = lane_id + 2'd1;
+            stream(4);
+        end
         $display("phase: window of 4096, full scale");
+        valid_percent = 100;
         window_setting = 4'd12;
         stream(8500);
 

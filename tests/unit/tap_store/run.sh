@@ -1,5 +1,5 @@
 #!/bin/bash
-# Tap store unit test: main run and three runs that must fail
+# Tap store unit test: main run and five runs that must fail
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -9,7 +9,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
 echo "build: verilator into $build"
-verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary -j 4 --timing --assert -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_tap_store -Mdir "$build/obj" -o sim \
     "$here/tb_tap_store.sv" \
     "$root/rtl/imc_tap_store.sv" "$root/rtl/imc_mbist_collar.sv" \
@@ -34,6 +34,24 @@ if grep -q "^FAIL" "$build/break_bypass.log"; then
     echo "  checks failed as expected ($(grep -c '  FAIL' "$build/break_bypass.log") failures)"
 else
     echo "  checks did not catch the missing bypass"
+    status=1
+fi
+
+echo "run: reference expects two update commands where one merged command is due, the checks must fail"
+"$build/obj/sim" +separate_updates > "$build/separate_updates.log" 2>&1
+if grep -q "update commands, expected 2" "$build/separate_updates.log"; then
+    echo "  checks failed as expected"
+else
+    echo "  checks did not fail"
+    status=1
+fi
+
+echo "run: load held back past 4 edges, both load assertions must fire"
+"$build/obj/sim" +late_load +verilator+error+limit+100 > "$build/late_load.log" 2>&1
+if grep -q "not issued within 4 edges" "$build/late_load.log" && grep -q "within 6 edges" "$build/late_load.log"; then
+    echo "  assertions fired as expected"
+else
+    echo "  assertions did not fire"
     status=1
 fi
 

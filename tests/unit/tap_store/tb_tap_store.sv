@@ -68,10 +68,8 @@ module tb_tap_store;
     logic                   mbist_start = 1'b0;
     logic                   mbist_done;
     logic [TAPS-1:0]        mbist_fail;
-    logic                   block_valid = 1'b0;
     word_t                  taps;
     logic [7:0]             taps_state;
-    logic                   taps_new;
     logic                   taps_loaded;
 
     always #5 clk = ~clk;
@@ -98,10 +96,8 @@ module tb_tap_store;
         .mbist_start (mbist_start),
         .mbist_done  (mbist_done),
         .mbist_fail  (mbist_fail),
-        .block_valid (block_valid),
         .taps        (taps),
         .taps_state  (taps_state),
-        .taps_new    (taps_new),
         .taps_loaded (taps_loaded)
     );
 
@@ -110,7 +106,6 @@ module tb_tap_store;
     beat_t        update_at [int];
     request_t     request_at [int];
     bit           bist_at [int];
-    bit           block_at [int];
 
     // observations
     int           edge_now = 0;
@@ -120,7 +115,6 @@ module tb_tap_store;
     answer_t      answers [$];
     word_t        work_after [int];
     logic [7:0]   work_state_after [int];
-    logic         work_new_after [int];
     logic         done_after [int];
 
     // drive the ports between edges
@@ -149,7 +143,6 @@ module tb_tap_store;
             mem_wdata = request_at[next_edge].wdata;
         end
         mbist_start = bist_at.exists(next_edge);
-        block_valid = block_at.exists(next_edge);
     end
 
     // record what the store does at each edge
@@ -169,7 +162,6 @@ module tb_tap_store;
     always @(negedge clk) begin
         work_after[edge_now] = taps;
         work_state_after[edge_now] = taps_state;
-        work_new_after[edge_now] = taps_new;
         done_after[edge_now] = mbist_done;
     end
 
@@ -345,14 +337,11 @@ module tb_tap_store;
         check(taps == '0, "working registers not zero after reset");
         load_edge = edge_now + 2;
         tune_at[load_edge] = 8'd5;
-        block_at[load_edge + 4] = 1'b1;
         wait_until_edge(load_edge + 6);
         check(find_read(5, load_edge) == load_edge + 1, "load read not at X+1");
         check(work_after[load_edge + 1] == '0, "working registers changed before X+2");
         check(work_after[load_edge + 2] == sram_word(5), "working registers do not hold the load at X+2");
         check(work_state_after[load_edge + 2] == 8'd5, "state tag not taken at X+2");
-        check(work_new_after[load_edge + 2] && work_new_after[load_edge + 3], "new-taps flag not set by the load");
-        check(!work_new_after[load_edge + 4], "new-taps flag not cleared by the next block");
         check(taps_loaded, "taps_loaded not set");
     endtask
 
@@ -591,6 +580,70 @@ module tb_tap_store;
               "update issued after a merge wrote wrong data");
     endtask
 
+    task automatic test_merge_at_free_slot();
+        int base;
+        int index;
+        int expected_updates;
+        word_t value;
+        word_t expected;
+        delta_t c1;
+        delta_t c2;
+        delta_t d1;
+        delta_t d2;
+        $display("test: update arriving at a free slot merges with the pending one and issues at once");
+        load_state(3);
+        value = sram_word(9);
+        c1 = make_delta(30000);
+        c2 = make_delta(10000);
+        d1 = make_delta(-30000);
+        d2 = make_delta(-10000);
+        base = edge_now + 6;
+        tune_at[base] = 8'd4;
+        schedule_update(base, 9, c1, d1);
+        schedule_update(base + 2, 9, c2, d2);
+        wait_until_edge(base + 16);
+        expected_updates = $test$plusargs("separate_updates") ? 2 : 1;
+        expected = apply_update(value, merge_delta(c1, c2), merge_delta(d1, d2));
+        check(count_commands(CMD_UPDATE, base, base + 16) == expected_updates,
+              $sformatf("%0d update commands, expected %0d", count_commands(CMD_UPDATE, base, base + 16), expected_updates));
+        check(find_command(CMD_UPDATE, 9, base) == base + 2, "merged update not issued at the edge of its beat 1");
+        index = find_write(9, base);
+        check(index >= 0 && accesses[index].edge_number == base + 6 && accesses[index].data == expected,
+              "merged update not written with the saturated sum 4 edges after the later beat 1");
+        check(sram_word(9) == expected, "SRAM word wrong after the merge at a free slot");
+        check(!u_dut.pend_full_q, "pending register still full after the merged update");
+    endtask
+
+    task automatic test_load_bound();
+        int base;
+        int load_edge;
+        $display("test: load behind a load and a waiting software access");
+        load_state(3);
+        base = edge_now + 6;
+        tune_at[base] = 8'd4;
+        schedule_request(base, 1'b0, 40, 0, 32'd0);
+        tune_at[base + 1] = 8'd5;
+        wait_until_edge(base + 12);
+        load_edge = find_command(CMD_LOAD, 5, base);
+        check(find_command(CMD_READ, 40, base) == base + 2, "software read did not go ahead of the second load");
+        check(load_edge >= 0 && load_edge <= base + 1 + 4, $sformatf("load issued %0d edges after its request", load_edge - base - 1));
+        check(work_state_after[load_edge + 2] == 8'd5 && load_edge + 2 <= base + 1 + 6, "load not in the working registers within 6 edges");
+        $display("  load issued %0d edges after its request, in the working registers %0d edges after it", load_edge - base - 1, load_edge + 1 - base);
+    endtask
+
+    task automatic test_late_load();
+        int base;
+        $display("test: load held back by a forced busy schedule (assertion expected)");
+        load_state(3);
+        base = edge_now + 4;
+        tune_at[base] = 8'd4;
+        wait_until_edge(base - 3);
+        force u_dut.cmd_valid_q = 1'b1;
+        wait_edges(7);
+        release u_dut.cmd_valid_q;
+        wait_edges(4);
+    endtask
+
     task automatic test_load_coalescing();
         int base;
         $display("test: newer load replaces an unissued one");
@@ -681,7 +734,6 @@ module tb_tap_store;
         end
         wait_edges(4);
         check(taps[31:0] == 32'h1234_5678 && taps[WORD_WIDTH-1:32] == value[WORD_WIDTH-1:32], "commit to the current state missed the working registers");
-        check(taps_new, "commit to the current state did not set the new-taps flag");
     endtask
 
     task automatic test_bist();
@@ -695,6 +747,7 @@ module tb_tap_store;
             schedule_update(edge_now + 4 + 2 * k, 5, make_delta(3), make_delta(4));
         end
         tune_at[start_edge - 9] = 8'd6;
+        tune_at[start_edge] = 8'd7;
         bist_at[start_edge] = 1'b1;
         if ($test$plusargs("bist_access")) begin
             $display("note: SRAM access forced next to the A_BIST_EN change to show the wrapper assertion");
@@ -727,6 +780,7 @@ module tb_tap_store;
             check(sram_word(s) == '0, $sformatf("word %0d not zero after BIST", s));
         end
         check(taps_state == 8'd6 && taps == work_after[start_edge + 4] && taps != '0, "working registers changed by BIST");
+        check(find_command(CMD_LOAD, 7, start_edge) < 0, "load requested on the BIST start edge was not dropped");
         tune_at[edge_now + 1] = 8'd6;
         wait_edges(6);
         check(taps == '0, "reload after BIST does not give zero taps");
@@ -850,6 +904,8 @@ module tb_tap_store;
 
         if ($test$plusargs("other_state")) begin
             test_other_state_meets_pending();
+        end else if ($test$plusargs("late_load")) begin
+            test_late_load();
         end else if ($test$plusargs("bist_access")) begin
             test_bist();
         end else begin
@@ -862,6 +918,8 @@ module tb_tap_store;
             test_commit_waits_for_pending();
             test_pending_merge();
             test_merge_then_issue();
+            test_merge_at_free_slot();
+            test_load_bound();
             test_load_coalescing();
             test_load_starvation();
             test_software_port();
