@@ -53,14 +53,25 @@
     "files": [
       "tb/warthog_imc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adapt_tone",
+      "+test=fir_edges",
+      "+test=window_k12",
+      "+test=small_signal",
+      "+test=tune_storm",
+      "+test=slots",
+      "+test=bist",
+      "+test=resets",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

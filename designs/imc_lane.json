@@ -41,7 +41,9 @@
       "rtl/warthog_imc.sv",
       "tb/warthog_imc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -49,7 +51,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adapt_tone",
+      "+test=fir_edges",
+      "+test=window_k12",
+      "+test=small_signal",
+      "+test=tune_storm",
+      "+test=slots",
+      "+test=bist",
+      "+test=resets",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",
