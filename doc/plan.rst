@@ -151,7 +151,7 @@ of image coefficient raises C by about 2P, so the average rises by P · 2^(G-3)
 LSB and, with every mu_j equal to mu, the loop gain per window is about
 P · 2^(G - 3 - mu). Keep it between 1/64 and 1/2: at full scale G = 0 and
 mu = 0 give 1/8, and at -20 dBFS G = 7 and mu = 0 give 0.16. The correction
-stops moving when |h_j| · 2^-mu_j falls below one half, so a smaller mu gives a
+stops moving when the magnitude of h_j · 2^-mu_j falls below one half, so a smaller mu gives a
 lower image floor and a faster loop.
 
 Working registers and tuning states
@@ -208,7 +208,7 @@ edge      event
 ========  =========================================================
 6         lane output delayed one register
 7         correlator input: own output delayed again, ``nb_`` registered
-8         products (4 · TAPS multipliers, 14 × 14)
+8         products (4 · TAPS - 1 multipliers, 14 × 14)
 9         c_t and d_t
 10        window accumulators hold block m
 11        at the end of a window: C_t into the correlation register,
@@ -333,10 +333,12 @@ Entry and exit follow the SRAM datasheet:
 1. The stores stop issuing commands, drop their pending updates and wait
    until the commands in flight have written (4 edges).
 2. A_MEN and A_BIST_MEN stay low for one cycle, the collar's
-   ``bist_active_q`` rises, and they stay low for one more cycle.
+   ``bist_active_q`` rises, and they stay low for two more cycles, so that
+   no access falls on the edge before, at or after the first edge at which
+   the macro samples the new A_BIST_EN.
 3. The March runs on the BIST port.
 4. A_BIST_MEN stays low for one cycle, ``bist_active_q`` falls, and both stay
-   low for one more cycle.
+   low for two more cycles.
 
 The SRAM wrapper asserts that no access falls on the edge before or after the
 macro sees A_BIST_EN change. BIST takes about 2,600 cycles. While it runs,
@@ -433,14 +435,15 @@ level     unit                job
 imc_lane  imc_lane_input      input and hold registers, lane selection by lane_id
 imc_lane  imc_wl_fir          4 · TAPS multipliers (12 × 16), tap sum, round and
                               saturate
-imc_lane  imc_correlator      4 · TAPS multipliers (14 × 14), windows, corr_ beats
+imc_lane  imc_correlator      4 · TAPS - 1 multipliers (14 × 14; lag 0 needs
+                              yI·yQ once), windows, ``corr_`` beats
 imc_lane  imc_tap_store       tap SRAMs, working registers, loads, updates,
                               software port, command schedule
 imc_lane  imc_mbist_collar    March C- on one SRAM's BIST port
 top       imc_adc_capture     capture registers and the broadcast spine
 top       imc_reassembly      output registers and the neighbour outputs
 top       imc_avg_store       average SRAMs, dither, software port
-top       imc_combiner        cross-lane transform and steps, upd_ beats
+top       imc_combiner        cross-lane transform and steps, ``upd_`` beats
 top       imc_ahb_slave       AHB-Lite slave (fabric)
 top       imc_cdc_bridge      request and acknowledge between the clocks
 top       imc_regs            register map, memory requests (sample)
@@ -461,11 +464,22 @@ the south edge. The supply enters from the chip's ring on the north edge.
 
 A partition is sized for 52% utilization on the routed database. The clock
 tree and repair add 15 to 20% to the cell area after synthesis, so the outline
-is (1.2 × synthesized cell area with scan + 2 × 93,181 um2) / 0.52, about
-1.14 mm2 or 0.87 × 1.31 mm at the estimated size, upright at 1.5:1. The two
+is (1.2 × synthesized cell area with scan + 2 × 93,181 um2) / 0.52, upright at
+1.5:1. The estimate of 18,500 cells gave about 1.14 mm2 or 0.87 × 1.31 mm. The
+first complete netlist has 24,794 cells without synthesis buffers (34% over
+the estimate, inside the ceiling of 37,000) and 395,819 um2 with scan, so the
+core is (1.2 × 395,819 + 186,361) / 0.52 = 1,271,814 um2, snapped to
+921.12 × 1383.48 um (1,919 sites by 366 rows) in a die of
+931.68 × 1398.60 um. The flow computes the outline from the synthesized area
+at every run. The two
 tap SRAMs stand rotated along its west and east edges in the northern part,
-pin edges facing inward to the tap store, and the filter and correlator fill
-the southern part next to the pins.
+pin edges facing inward to the tap store, flush with the core's edges and
+1.76 um below its top, with hard placement keep-outs of 10 um on the south
+side and 20 um on the pin side. The filter and correlator fill the southern
+part next to the pins. The 343 south pins stand on Metal2 at a pitch of
+2.40 um (five tracks) from x = 55 um: the ``bc_`` group first, then ``lane_``
+and ``nb_``, then the control group from about 427 um to the east end.
+``scan_in`` takes the west edge and ``scan_out`` the east edge on Metal3.
 
 The four partitions stand in a row along the north edge, lanes 0 and 1 west
 of a centre column and lanes 2 and 3 east of it, with channels of 30 um at
@@ -499,6 +513,21 @@ at 1.25 times the power-virus power is 1.6% at the power-virus power, shared
 as 0.8% inside a partition and 0.8% in the top's grid. The partition's IR run
 is fed at the north ends of its TopMetal1 pins, where the top's current
 arrives.
+
+The partition's grid is Metal1 rails under TopMetal1 straps 10 um wide every
+40 um, 23 per net, so each net covers a quarter of the width. The straps run
+to the die's edges and are the partition's supply pins. The via stacks from
+the rails to TopMetal1 are 4 cuts wide (1.52 um), to leave the Metal2 to
+Metal4 tracks under the wide straps. Metal5 carries supply only over the
+SRAMs, one landing strap on each of the macro's supply pin lines (136 a
+macro), with via arrays down to the pins and up to the TopMetal1 straps that
+cross it. Metal5 straps over the rows, as first planned, stop the grid
+generator (PDN-0179, channels it cannot repair), and Metal5 straps on the
+rails would lay a via row across every vertical track. The TopMetal1 straps
+alone have 2.94 ohm each along the partition's height, 0.128 ohm for 23 in
+parallel; fed from the north with a uniform load the drop is I·R/2, so the
+share of 0.8% (9.6 mV) allows about 150 mA a net in the straps before the vias
+and rails.
 
 The power-virus workload is the testbench run ``workload``: full-scale,
 sign-alternating samples on all lanes, a window of 2 cycles with adaptation

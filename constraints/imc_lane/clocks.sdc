@@ -1,0 +1,16 @@
+# Partition clock
+
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_sample]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_sample]
+
+# propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

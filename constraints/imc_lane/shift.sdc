@@ -1,0 +1,16 @@
+# imc_lane scan shift mode
+
+# Read the shared files from the project's root, which the flow names when it reads a copy of this file.
+set project_root [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : "."}]
+
+set sample_period 40.0
+set setup_uncertainty 0.3
+source $project_root/constraints/imc_lane/clocks.sdc
+
+# Select the scan path.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source $project_root/constraints/imc_lane/memories.sdc
+source $project_root/constraints/imc_lane/ports.sdc
+source $project_root/constraints/imc_lane/scan.sdc
