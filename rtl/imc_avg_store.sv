@@ -38,6 +38,18 @@ module imc_avg_store #(
     localparam int SW_WORDS = 3 * TAPS;
     localparam logic [3:0] LAST_WORD = 4'(SW_WORDS - 1);
 
+    // Select one bus word of a state word
+    function automatic logic [31:0] select_word(input logic [WORD_BITS-1:0] word, input logic [3:0] index);
+        logic [31:0] result;
+        result = '0;
+        for (int w = 0; w < SW_WORDS; w++) begin
+            if (index == 4'(w)) begin
+                result = word[32*w +: 32];
+            end
+        end
+        return result;
+    endfunction
+
     typedef enum logic [1:0] {
         CMD_UPDATE,
         CMD_READ,
@@ -130,6 +142,9 @@ module imc_avg_store #(
     bist_state_t              bist_state;
     logic [1:0]               bist_count;
     logic                     collar_start;
+
+    // Checks
+    logic                     reset_seen = 1'b0;
 
     // Register beat 0 and take beat 1 from the ports
     assign arrival = corr_valid && corr_beat;
@@ -267,8 +282,10 @@ module imc_avg_store #(
             end else if (issue) begin
                 sram_addr <= issue_state;
             end
-            assert (!(issue && stage2_writes))
-                else $error("average store read meets a write");
+            if (reset_seen) begin
+                assert (!(issue && stage2_writes))
+                    else $error("average store read meets a write");
+            end
         end
     end
 
@@ -416,19 +433,25 @@ module imc_avg_store #(
         end else begin
             sw_ack <= 1'b0;
             sw_rdata <= '0;
-            if (sw_req && sw_write) begin
-                staging[32*sw_word +: 32] <= sw_wdata;
+            // Write each staging word under its own compare. Yosys turns a part-select
+            // at a variable index into a select at a negative offset, which Verilator
+            // reads as offset 0, so a simulation of the Yosys reading would write every
+            // word into word 0.
+            for (int word = 0; word < SW_WORDS; word++) begin
+                if (sw_req && sw_write && sw_word == 4'(word)) begin
+                    staging[32*word +: 32] <= sw_wdata;
+                end
             end
             if (sw_req && !sw_needs_command && !sw_write) begin
                 sw_ack <= 1'b1;
-                sw_rdata <= snapshot[32*sw_word +: 32];
+                sw_rdata <= select_word(snapshot, sw_word);
             end else if (sw_req && !sw_needs_command) begin
                 sw_ack <= 1'b1;
             end else if (issue_sw && sw_kind == CMD_COMMIT) begin
                 sw_ack <= 1'b1;
             end else if (stage2_valid && stage2_kind == CMD_READ) begin
                 sw_ack <= 1'b1;
-                sw_rdata <= current[32*sw_word +: 32];
+                sw_rdata <= select_word(current, sw_word);
             end
             if (bist_hold) begin
                 snap_valid <= 1'b0;
@@ -496,6 +519,7 @@ module imc_avg_store #(
 
     imc_sram_256x64 u_sram_avg0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (sram_men && !bist_en[0]),
         .wen       (sram_wen),
         .ren       (sram_ren),
@@ -528,6 +552,7 @@ module imc_avg_store #(
 
     imc_sram_256x64 u_sram_avg1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (sram_men && !bist_en[1]),
         .wen       (sram_wen),
         .ren       (sram_ren),
@@ -560,6 +585,7 @@ module imc_avg_store #(
 
     imc_sram_256x64 u_sram_avg2 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (sram_men && !bist_en[2]),
         .wen       (sram_wen),
         .ren       (sram_ren),
@@ -595,6 +621,7 @@ module imc_avg_store #(
 
         imc_sram_256x64 u_sram_avg (
             .clk       (clk),
+            .rst_n     (rst_n),
             .men       (sram_men && !bist_en[sram]),
             .wen       (sram_wen),
             .ren       (sram_ren),
@@ -627,8 +654,19 @@ module imc_avg_store #(
 
     end
 
+    // Note the first reset for the checks
+    // Only simulation reads the initializer of reset_seen, so the checks stay off from a random
+    // start until the domain reset has acted once. Synthesis drops the flag with the assertions.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
+
     // Check that no command is issued while a collar runs
-    assert property (@(posedge clk) disable iff (!rst_n) !(sram_men && |collar_running))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(sram_men && |collar_running))
         else $error("average store command while BIST runs");
 
 endmodule

@@ -400,8 +400,14 @@ module imc_correlator #(
 
     // check the load guard
     // Every block of a window must have been filtered with the taps of the window's state.
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
+    // Only simulation reads the initializer of reset_seen, so the check stays off from a
+    // random start until the domain reset has acted once.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
             assert (!(term_qualified_q && term_discard_q))
                 else $error("correlator: qualified block on a discard");
             if (term_qualified_q && !window_start) begin

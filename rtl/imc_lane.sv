@@ -178,12 +178,23 @@ module imc_lane #(
 
     // check that the lane number is static
     // The constraints declare the paths from lane_id false because the top ties it to a
-    // constant. This assertion is the testbench evidence for that exception.
+    // constant. This assertion is the testbench evidence for that exception. Only simulation
+    // reads the initializer of reset_seen, so the check stays off from a random start until
+    // the domain reset has acted once.
     logic [1:0] lane_id_seen_q;
+    logic       reset_seen = 1'b0;
+
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
 
     always_ff @(posedge clk_sample) begin
         lane_id_seen_q <= lane_id;
-        if (rst_sample_n) begin
+        if (rst_sample_n && reset_seen) begin
             assert (lane_id == lane_id_seen_q)
                 else $error("lane: lane_id changed from %0d to %0d out of reset", lane_id_seen_q, lane_id);
         end

@@ -48,9 +48,12 @@ module imc_lane_input #(
     assign port_q[3] = bc_q3;
 
     // gate the sample registers on the block valid
+    // The gate is open in reset too. A reset that is low from power-up has no falling edge in
+    // a two-state simulation, so the clear acts only on a clock edge, and the first valid
+    // block reads the hold registers as its previous block.
     imc_clock_gate u_input_gate (
         .clk         (clk),
-        .enable      (bc_valid),
+        .enable      (bc_valid || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (input_clk)
     );

@@ -29,7 +29,6 @@ module imc_mbist_collar (
     logic [7:0]  address_q;
     logic        second_q;
     logic        bist_active_q;
-    logic        running_q;
     logic        done_q;
     logic        fail_q;
     logic        read_sampled_q;
@@ -64,7 +63,7 @@ module imc_mbist_collar (
     assign bist_addr = address_q;
     assign bist_din = {64{operation_value}};
 
-    assign running = running_q;
+    assign running = !done_q;
     assign done = done_q;
     assign fail = fail_q;
 
@@ -79,7 +78,6 @@ module imc_mbist_collar (
             address_q <= 8'd0;
             second_q <= 1'b0;
             bist_active_q <= 1'b0;
-            running_q <= 1'b0;
             done_q <= 1'b1;
         end else begin
             case (phase_q)
@@ -87,7 +85,6 @@ module imc_mbist_collar (
                     if (start) begin
                         phase_q <= PHASE_ENTER;
                         step_q <= 2'd0;
-                        running_q <= 1'b1;
                         done_q <= 1'b0;
                     end
                 end
@@ -125,7 +122,6 @@ module imc_mbist_collar (
                     end
                     if (step_q == 2'd2) begin
                         phase_q <= PHASE_IDLE;
-                        running_q <= 1'b0;
                         done_q <= 1'b1;
                     end
                 end

@@ -31,13 +31,18 @@ module imc_reassembly #(
     logic [13:0] out_q [4];
     logic [13:0] held_i [4];
     logic [13:0] held_q [4];
+    logic        reset_seen = 1'b0;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
 
         // Gate each lane's registers on its lane_valid
+        // The gate is open in reset too. A reset that is low from power-up has no
+        // falling edge in a two-state simulation, so the clear acts only on a clock
+        // edge, and the dec_ and nb_ ports show these registers before the first
+        // valid block.
         imc_clock_gate u_gate (
             .clk         (clk),
-            .enable      (lane_valid[lane]),
+            .enable      (lane_valid[lane] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (output_clk[lane])
         );
@@ -91,15 +96,20 @@ module imc_reassembly #(
     end
 
     // Valid flags, edge 6: the neighbours are valid with their block
+    // Only simulation reads the initializer of reset_seen, so the check stays off from a
+    // random start until the domain reset has acted once.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dec_valid <= 1'b0;
             nb_valid <= '0;
+            reset_seen <= 1'b1;
         end else begin
             dec_valid <= lane_valid[0];
             nb_valid <= lane_valid;
-            assert (lane_valid == {4{lane_valid[0]}})
-                else $error("lanes disagree on lane_valid");
+            if (reset_seen) begin
+                assert (lane_valid == {4{lane_valid[0]}})
+                    else $error("lanes disagree on lane_valid");
+            end
         end
     end
 

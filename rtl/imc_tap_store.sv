@@ -292,12 +292,15 @@ module imc_tap_store #(
     end
 
     // collect software writes in the staging register
+    // The gates are open in reset too. A reset that is low from power-up has no falling edge
+    // in a two-state simulation, so the clear acts only on a clock edge, and a commit writes
+    // the words not written since reset.
     for (genvar w = 0; w < BUS_WORDS; w++) begin : gen_staging
         logic        staging_enable;
         logic        staging_clk;
         logic [31:0] staging_q;
 
-        assign staging_enable = sw_hit_lane && mem_write && (mem_word == 3'(w));
+        assign staging_enable = (sw_hit_lane && mem_write && (mem_word == 3'(w))) || !rst_n;
 
         imc_clock_gate u_staging_gate (
             .clk         (clk),
@@ -737,6 +740,7 @@ module imc_tap_store #(
 
     imc_sram_256x64 u_sram_tap0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (tap_men[0]),
         .wen       (sram_wen),
         .ren       (sram_ren),
@@ -769,6 +773,7 @@ module imc_tap_store #(
 
     imc_sram_256x64 u_sram_tap1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (tap_men[1]),
         .wen       (sram_wen),
         .ren       (sram_ren),
@@ -802,6 +807,7 @@ module imc_tap_store #(
     if (TAPS > 2) begin : gen_tap2
         imc_sram_256x64 u_sram_tap2 (
             .clk       (clk),
+            .rst_n     (rst_n),
             .men       (tap_men[2]),
             .wen       (sram_wen),
             .ren       (sram_ren),
@@ -834,7 +840,9 @@ module imc_tap_store #(
     end
 
     // check the schedule
-    // These registers feed assertions only and are removed in synthesis.
+    // These registers feed assertions only and are removed in synthesis. Only simulation reads
+    // the initializer of reset_seen, so the checks stay off from a random start until the
+    // domain reset has acted once.
     logic       check_read_valid_q [3];
     logic [7:0] check_read_addr_q [3];
     logic [2:0] pend_age_q;
@@ -849,6 +857,7 @@ module imc_tap_store #(
     logic       load_cmd_newest_q;
     logic       load_rd_newest_q;
     logic       load_lands;
+    logic       reset_seen = 1'b0;
 
     // A load lands when its read stage passes on to the working registers, unless a newer
     // request arrives on that edge.
@@ -871,6 +880,7 @@ module imc_tap_store #(
             load_age_q <= 3'd0;
             load_cmd_newest_q <= 1'b0;
             load_rd_newest_q <= 1'b0;
+            reset_seen <= 1'b1;
         end else begin
             check_read_valid_q[0] <= sram_men && sram_ren;
             check_read_addr_q[0] <= sram_addr;
@@ -917,7 +927,7 @@ module imc_tap_store #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(sram_men && sram_wen && sram_ren))
                 else $error("tap store: read and write on one edge");
             if (wr_valid_q && wr_rmw_q) begin

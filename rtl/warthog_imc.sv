@@ -186,12 +186,12 @@ module warthog_imc #(
     );
 
     // Lane partitions
+    // Each lane is the partition as hardened, at its own TAPS, so it takes no parameter
+    // from here and the top's TAPS must equal it.
     assign scan_link[0] = scan_in;
     assign scan_out = scan_link[4];
 
-    imc_lane #(
-        .TAPS (TAPS)
-    ) u_lane0 (
+    imc_lane u_lane0 (
         .clk_sample   (clk_sample),
         .rst_sample_n (rst_n),
         .test_mode    (test_mode),
@@ -239,9 +239,7 @@ module warthog_imc #(
         .mbist_fail   (mbist_fail[0])
     );
 
-    imc_lane #(
-        .TAPS (TAPS)
-    ) u_lane1 (
+    imc_lane u_lane1 (
         .clk_sample   (clk_sample),
         .rst_sample_n (rst_n),
         .test_mode    (test_mode),
@@ -289,9 +287,7 @@ module warthog_imc #(
         .mbist_fail   (mbist_fail[1])
     );
 
-    imc_lane #(
-        .TAPS (TAPS)
-    ) u_lane2 (
+    imc_lane u_lane2 (
         .clk_sample   (clk_sample),
         .rst_sample_n (rst_n),
         .test_mode    (test_mode),
@@ -339,9 +335,7 @@ module warthog_imc #(
         .mbist_fail   (mbist_fail[2])
     );
 
-    imc_lane #(
-        .TAPS (TAPS)
-    ) u_lane3 (
+    imc_lane u_lane3 (
         .clk_sample   (clk_sample),
         .rst_sample_n (rst_n),
         .test_mode    (test_mode),
@@ -592,10 +586,22 @@ module warthog_imc #(
     );
 
     // Check that the four lanes run in step
-    assert property (@(posedge clk_sample) disable iff (!rst_n) corr_valid == {4{corr_valid[0]}})
+    // Only simulation reads the initializer of reset_seen, so the checks stay off from a
+    // random start until the domain reset has acted once.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk_sample or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
+
+    assert property (@(posedge clk_sample) disable iff (!rst_n || !reset_seen) corr_valid == {4{corr_valid[0]}})
         else $error("lanes disagree on corr_valid");
 
-    assert property (@(posedge clk_sample) disable iff (!rst_n)
+    assert property (@(posedge clk_sample) disable iff (!rst_n || !reset_seen)
                      !corr_valid[0] || (corr_beat == {4{corr_beat[0]}} && corr_state == {4{corr_state[0]}}))
         else $error("lanes disagree on corr_beat or corr_state");
 

@@ -54,6 +54,7 @@ module tb_mbist_collar;
 
     imc_sram_256x64 u_sram (
         .clk       (clk),
+        .rst_n     (rst_n),
         .men       (1'b0),
         .wen       (1'b0),
         .ren       (1'b0),
