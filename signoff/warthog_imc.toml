@@ -3,3 +3,90 @@ design = "design.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[files]
+synth = "build/warthog_imc/1_synth.v"
+odb = "build/warthog_imc/final.odb"
+gds = "build/warthog_imc/final.gds"
+
+[[macro]]
+name = "imc_lane"
+lef = "build/imc_lane/views/imc_lane.lef"
+lib = { slow = "build/imc_lane/views/imc_lane_slow.lib", typical = "build/imc_lane/views/imc_lane_typ.lib", fast = "build/imc_lane/views/imc_lane_fast.lib" }
+
+# scan ports and enables exist in the RTL; the flow swaps in scan flops and stitches the chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/warthog_imc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/warthog_imc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/warthog_imc/bist.sdc"]
+
+# HRESETn, with the AHB-Lite budget
+[[timing.port]]
+name = "rst_fabric_n"
+input_ns = [0.0, 5.0]
+
+# chain ends, a quarter of the sample period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.875]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 1.875]
+
+# shift mode: the mission budgets, and a quarter of the 40 ns period for the reset and the chain ends
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "tune_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_sample_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# the five supply taps a rail on TopMetal2 along the north edge (flow/warthog_imc/plan.tcl)
+[power]
+sources.VDD = [["TopMetal2", 455.0, 1701.6], ["TopMetal2", 1366.0, 1701.6], ["TopMetal2", 2276.0, 1701.6], ["TopMetal2", 3186.0, 1701.6], ["TopMetal2", 4097.0, 1701.6]]
+sources.VSS = [["TopMetal2", 455.0, 1671.6], ["TopMetal2", 1366.0, 1671.6], ["TopMetal2", 2276.0, 1671.6], ["TopMetal2", 3186.0, 1671.6], ["TopMetal2", 4097.0, 1671.6]]

@@ -4,5 +4,5 @@
 set bist_enables [get_pins u_avg_store*u_macro/A_BIST_EN]
 set collar_registers [get_fanin -to $bist_enables -startpoints_only -only_cells]
 
-# A_BIST_EN has no timing arc in the SRAM's Liberty, so nothing would time the collar's register to it. Bound that net to one sample period.
-set_max_delay 7.5 -from $collar_registers -through $bist_enables
+# A_BIST_EN has no timing arc in the SRAM's Liberty, so nothing would time the collar's register to it. Bound that net to one sample period from the register's clock pin.
+set_max_delay 7.5 -ignore_clock_latency -from $collar_registers -through $bist_enables

@@ -1,0 +1,63 @@
+# Top placement
+
+source $::env(COMMON_FLOW_DIR)/open.tcl
+open_stage $::env(TOP_BUILD)/2_floorplan.odb
+read_constraints $::env(TOP_SDC)
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Report each clock's setup WNS, TNS and failing endpoints at the slow corner.
+proc report_clock_slack {stage} {
+  foreach clock {clk_sample clk_fabric} {
+    set paths [find_timing_paths -path_group $clock -corner slow -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set worst 0.0
+    set total 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+    puts [format "%s: %s setup WNS %.3f ns, TNS %.3f ns, %d failing endpoints (slow)" \
+      $stage $clock $worst $total [llength $paths]]
+  }
+}
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# buffer the ports, then repair slew, capacitance and fanout
+buffer_ports
+repair_design
+estimate_parasitics -placement
+report_clock_slack gplace
+write_stage $::env(TOP_BUILD)/3_1_gplace.odb
+
+# Legalize before timing repair: repair_design drops buffers on wires that cross the partitions, and moving them out later costs 0.5 ns.
+detailed_placement
+estimate_parasitics -placement
+
+# repair setup
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 50
+estimate_parasitics -placement
+report_clock_slack repair
+
+# legalize, then repair what legalization cost and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# report area and timing
+report_design_area
+report_clock_slack place
+report_checks -path_delay max -corner slow -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 2
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage $::env(TOP_BUILD)/3_place.odb

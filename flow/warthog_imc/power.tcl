@@ -1,0 +1,102 @@
+# Power grid
+
+source $::env(COMMON_FLOW_DIR)/open.tcl
+open_stage $::env(TOP_BUILD)/2_3_pins.odb
+source $::env(TOP_FLOW_DIR)/plan.tcl
+set block [ord::get_db_block]
+
+# supply nets of the cells, the SRAMs and the partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TopMetal2 straps, with the northernmost pair along the north edge for the supply taps
+set core [$block getCoreArea]
+set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+set tm2_spacing [expr {$tm2_pitch / 2 - $tm2_width}]
+set north_pair [expr {$core_height - 2.0 - $tm2_pitch / 2 - $tm2_width / 2}]
+set tm2_offset [expr {$north_pair - floor($north_pair / $tm2_pitch) * $tm2_pitch}]
+
+# TopMetal1 pairs on the pitch that puts one pair in the middle of every channel
+set channel_left [microns [[[$block findInst u_lane0] getBBox] xMax]]
+set pair_start [expr {$channel_left + ($channel_width - 2 * $tm1_width - $tm1_gap) / 2 + $tm1_width / 2}]
+set tm1_offset [expr {fmod($pair_start - [microns [$core xMin]], $tm1_pitch)}]
+puts [format "power: TopMetal1 pairs of %.1f um straps every %.2f um, TopMetal2 straps of %.1f um every %.1f um" \
+  $tm1_width $tm1_pitch $tm2_width $tm2_pitch]
+
+# Metal1 rails and TopMetal1 pairs in the top's own area, where the partitions' TopMetal1 blocks none; TopMetal2 over all
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -spacing $tm1_gap \
+  -offset $tm1_offset -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -spacing $tm2_spacing \
+  -offset $tm2_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# partitions: the top's TopMetal2 lands on their TopMetal1 pins
+define_pdn_grid -macro -name lanes -cells imc_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# Rotated SRAMs: their supply pins run across on Metal4, VDD! in the 38.8 um beside the pin edge and VDDARRAY! in
+# the far 73.3 um. Give each SRAM two TopMetal1 pairs, so that a VDD strap crosses each band, and stack vias down to Metal4.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin_side [expr {[$inst getOrient] eq "R90" ? "east" : "west"}]
+  define_pdn_grid -macro -name $name -instances [list $name] -halo {4 4 4 4} -grid_over_boundary
+  add_pdn_stripe -grid $name -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 80.0 \
+    -offset [expr {$pin_side eq "east" ? 5.0 : 10.0}] -number_of_straps 2 -starts_with POWER
+  add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
+}
+
+pdngen
+
+# Supply taps: five per rail on the northernmost TopMetal2 straps, evenly spaced along the north edge.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set sources [open $::env(TOP_BUILD)/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set north_box ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {$north_box eq "" || [$box yMax] > [$north_box yMax]} {
+        set north_box $box
+      }
+    }
+  }
+  set tap_y [microns [expr {([$north_box yMin] + [$north_box yMax]) / 2}]]
+  set taps {}
+  set bterm [odb::dbBTerm_create $net "${net_name}_tap"]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  for {set tap 0} {$tap < 5} {incr tap} {
+    set tap_x [expr {round($die_width * (2 * $tap + 1) / 10.0)}]
+    if {[database_units $tap_x] < [$north_box xMin] || [database_units $tap_x] > [$north_box xMax]} {
+      error "power: tap at $tap_x um lies off the $net_name strap"
+    }
+    lappend taps [format {["TopMetal2", %.1f, %.1f]} $tap_x $tap_y]
+    set pin [odb::dbBPin_create $bterm]
+    set half [database_units [expr {$tm2_width / 2}]]
+    odb::dbBox_create $pin [$north_box getTechLayer] \
+      [expr {[database_units $tap_x] - $half}] [$north_box yMin] [expr {[database_units $tap_x] + $half}] [$north_box yMax]
+    $pin setPlacementStatus FIRM
+  }
+  puts $sources "sources.$net_name = \[[join $taps {, }]\]"
+  puts "power: $net_name taps at y [format %.1f $tap_y] um, x [join [lmap tap $taps {lindex [string map {, {}} $tap] 1}] { }] um"
+}
+close $sources
+
+write_stage $::env(TOP_BUILD)/2_floorplan.odb

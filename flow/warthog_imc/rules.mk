@@ -1,0 +1,92 @@
+# warthog_imc flow: synthesis by ORFS, then the top's own stages
+
+TOP_FLOW_DIR := flow/warthog_imc
+BUILD ?= build
+TOP_BUILD := $(BUILD)/warthog_imc
+TOP_THREADS ?= 4
+TOP_LANE_VIEWS_DIR ?= $(BUILD)/imc_lane/views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# views of the partition abstract and the average SRAMs
+TOP_LANE_VIEWS = $(TOP_LANE_VIEWS_DIR)/imc_lane.lef $(TOP_LANE_VIEWS_DIR)/imc_lane_slow.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_fast.lib
+TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_slow.lib
+TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_fast.lib
+TOP_SDC = constraints/warthog_imc/flow.sdc
+TOP_SDC_FILES = $(wildcard constraints/warthog_imc/*.sdc)
+
+# ORFS for synthesis only; TOP_ORFS_ARGS takes extra ORFS settings for a trial
+TOP_ORFS_ARGS ?=
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
+  LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS_DIR)) NUM_CORES=$(TOP_THREADS) $(TOP_ORFS_ARGS)
+TOP_SYNTH_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/warthog_imc/base
+
+# the top's own stages, in OpenROAD from the project's root
+TOP_OPENROAD = env PROJECT_DIR=$(CURDIR) COMMON_FLOW_DIR=$(CURDIR)/flow/common TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW_DIR) \
+  TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="slow fast" \
+  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+  openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+STAMP ?= flow/common/stamp.sh
+PYTHON_EXE ?= python3
+
+.PHONY: top-synth top-floorplan top-place top-groute early-top FORCE
+FORCE:
+
+# Stamps are refreshed on every run and change their date only when their inputs' content changes.
+$(TOP_BUILD)/stamps/synth: FORCE
+	@$(STAMP) $@ $(shell python3 $(TOP_FLOW_DIR)/top_rtl.py .) $(TOP_FLOW_DIR)/top_rtl.py $(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEWS) -- $(abspath $(TOP_LANE_VIEWS_DIR)) "$(TOP_ORFS_ARGS)" "$(TOOL_VERSIONS)"
+
+$(TOP_BUILD)/stamps/floorplan: FORCE
+	@$(STAMP) $@ $(addprefix $(TOP_FLOW_DIR)/,plan.tcl routing.tcl floorplan.tcl macros.tcl pins.tcl power.tcl) \
+	  flow/common/open.tcl flow/common/make_tracks.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/place: FORCE
+	@$(STAMP) $@ $(TOP_FLOW_DIR)/place.tcl flow/common/open.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/groute: FORCE
+	@$(STAMP) $@ $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/picture.py \
+	  flow/common/open.tcl
+
+# synthesis with imc_lane and the SRAMs as black boxes
+$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ORFS) clean_synth
+	TMPDIR=/tmp $(TOP_ORFS) synth
+	cp $(TOP_SYNTH_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	cp $(TOP_SYNTH_RESULTS)/1_synth.odb $@
+
+top-synth: $(TOP_BUILD)/1_synth.odb
+
+# floorplan, macros, pins and power grid, each saving its database
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/stamps/floorplan
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_FLOW_DIR)/floorplan.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_2_macros.log $(TOP_FLOW_DIR)/macros.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_3_pins.log $(TOP_FLOW_DIR)/pins.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_4_power.log $(TOP_FLOW_DIR)/power.tcl
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+# global and detailed placement at both corners, with a timing report at the slow one
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/place
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log $(TOP_FLOW_DIR)/place.tcl
+
+top-place: $(TOP_BUILD)/3_place.odb
+
+# global route trial for congestion in the strip and at the SRAM channel mouths, with pictures of the grid and the cells
+TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_LANE_VIEWS_DIR)/imc_lane.lef
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/groute
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_groute.log $(TOP_FLOW_DIR)/groute.tcl
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_1_groute.def $(TOP_BUILD)/warthog_imc_grid.png grid $(TOP_PICTURE_LEFS)
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_1_groute.def $(TOP_BUILD)/warthog_imc_cells.png cells $(TOP_PICTURE_LEFS)
+
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+
+# constraints of every mode on the synthesized netlist, with the partition's views
+early-top: $(TOP_BUILD)/1_synth.odb
+	signoff run signoff/warthog_imc.toml --early $(TOP_BUILD)/1_synth.v
