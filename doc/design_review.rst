@@ -6,8 +6,8 @@ the sides of ordinary operation, limits and error cases, and the budgets, and
 then a second time on resets, timing modes, software access and the precision
 of the averages. Each finding below gives the case that fails, the fix now in
 the specification, and the test or run that shows the fix holds. Bench runs
-are named by their plusargs. A run named here that has not been made yet is
-marked as planned in the Status column.
+are named by their plusargs. The status column says what has run, with its
+figure, and what has not.
 
 The first reading also recomputed the budgets and found them sound: the SRAM
 read path at the slow corner (5.22 ns × 1.05 + 0.225 ns with setup and wire
@@ -39,7 +39,7 @@ Findings
        multipliers are 14 × 14.
      - model/convergence.py at TAPS 1, 2 and 3 and several tones; bench
        ``adapt_tone``
-     - planned
+     - done: 44 to 53 dB at TAPS 1 to 3; ``adapt_tone`` passes
    * - R2
      - At a window of 2 cycles updates take every slot, so a software access
        waits forever and a state change is never loaded; letting either
@@ -51,7 +51,7 @@ Findings
        longest AHB-Lite data phase is stated.
      - bench ``slots`` (bound on every data phase, deltas against the
        model); RTL assertions on the 3-edge and 5-edge bounds
-     - planned
+     - done: ``slots`` passes, longest data phase 13 wait states
    * - R3
      - A software write to state 7 between an update's read and write is
        overwritten; a load of state 7 in that gap misses the delta.
@@ -60,7 +60,7 @@ Findings
        register; a commit to the state of a waiting update goes after it.
      - bench ``slots`` with writes and state changes at offsets 0 to 3 from
        an update of the same state
-     - planned
+     - done: ``slots`` passes
    * - R4
      - Entering BIST at a window of 2 cycles puts SRAM accesses next to the
        change of A_BIST_EN, which the datasheet forbids; the March test
@@ -72,7 +72,7 @@ Findings
        leaves every word zero.
      - bench ``bist`` with the wrapper's assertion; BIST on the final
        netlist; timing report with every A_BIST_EN pin as an endpoint
-     - planned
+     - ``bist`` passes; final netlist and timing not run yet
    * - R5
      - A 12-bit average field that crosses a 32-bit boundary, read in two
        words while it moves from 0x0FF to 0x100, reads back 0x1FF.
@@ -80,13 +80,13 @@ Findings
      - A read of word 0 copies the whole state word into a snapshot; writes
        collect in a staging register committed in one SRAM write.
      - bench ``slots`` with averages moving across the field boundaries
-     - planned
+     - done: ``slots`` passes
    * - R6
      - Correlation and update widths fitted only TAPS = 2.
      - minor
      - Widths follow TAPS (TAPS × 16 bits in 2 beats).
      - model and RTL at TAPS 1 and 3 (elaboration and model tests)
-     - planned
+     - done: model cases and RTL elaboration at TAPS 1 and 3
    * - R7
      - A synchronizer on the fabric reset releases the slave two edges after
        the master, so a write in the first cycle after reset is lost.
@@ -95,7 +95,7 @@ Findings
        and removal.
      - bench ``resets`` (write in the first cycle after release, read back);
        recovery and removal at both corners
-     - planned
+     - ``resets`` passes; recovery and removal not timed yet
    * - R8
      - A reset with ``tune_state`` equal to its reset value sees no change,
        so the filter runs on stale or unknown taps.
@@ -104,7 +104,7 @@ Findings
        until the load is done.
      - bench ``resets``; four-state run with no unknown on the ``dec_``
        outputs after reset
-     - planned
+     - ``resets`` passes; four-state run not made yet
    * - R9
      - Three rotated SRAMs in a 0.45 mm column leave 31 um pin channels,
        narrower than channels that have failed global route on this kit.
@@ -112,7 +112,7 @@ Findings
      - Centre column about 0.55 mm: two SRAMs face each other across 80 um,
        the third faces the logic.
      - top global route with no overflow at the channel mouths
-     - planned
+     - open: 270 overflow markers at the mouths (T2)
    * - R10
      - A 0.25 mm south strip has about 700 usable horizontal tracks for
        about 850 long nets leaving a west column.
@@ -121,7 +121,7 @@ Findings
        the column in the centre, a strip of about 0.3 mm sized by tracks.
      - top global route with the partition abstracts, no Metal3 or Metal5
        overflow in the strip
-     - planned
+     - open: no overflow in the strip, but 72% of Metal3 (T2)
    * - R11
      - Over a partition the top has only horizontal TopMetal2, so the
        partition's TopMetal1 carries its current 1.3 mm south, which
@@ -132,14 +132,14 @@ Findings
        pins; 0.8% and 0.8% at the power; a flat run fed at the five taps at
        1.25 times the power must show at most 24 mV.
      - partition IR run with north-end sources; flat IR run
-     - planned
+     - not run yet
    * - R12
      - An outline sized at 52% from synthesis ends at 57 to 59% after the
        tree and repair.
      - moderate
      - Size the partition for 52% on the routed database.
      - utilization of the routed partition; floorplan check in CI
-     - planned
+     - 48% after placement (L2); routed figure not yet
    * - R13
      - ``rst_sample_n`` falls just before an edge while adaptation writes
        state 0xA5: the SRAM command registers clear asynchronously, each
@@ -153,7 +153,7 @@ Findings
        to the SRAM pins is then a timed path.
      - bench ``resets`` (reset in each cycle of adaptation traffic, every
        tap read back unchanged); timing of the reset paths at both corners
-     - planned
+     - ``resets`` passes; reset path timing not run yet
    * - R14
      - Case analysis at 0 on the BIST-active registers in the func mode and
        at 1 in the bist mode leaves every path from those registers untimed
@@ -164,7 +164,7 @@ Findings
        registers; the bist mode times the BIST side alone.
      - setup and hold in the func mode at both corners, with the A_BIST_EN
        maximum delay as an endpoint
-     - planned
+     - constraints in place, early run passes; slack not run yet
    * - R15
      - Taps written by software to the current state, or restored after
        BIST, never reach the filter, because the working registers load
@@ -174,7 +174,7 @@ Findings
        the end of BIST loads the present state.
      - bench ``slots`` (a commit to the current state changes the output)
        and ``bist`` (a change during BIST is loaded at its end)
-     - planned
+     - done: ``slots`` and ``bist`` pass
    * - R16
      - The 12-bit averages stall: at -20 dBFS with a -30 dBc image the
        correlation is 1.3 LSB, and with a smoothing of 2 the step rounds to
@@ -185,7 +185,7 @@ Findings
        by its expected value below one LSB.
      - model study with G = 0 and with the chosen G; bench
        ``small_signal``
-     - planned
+     - done: -68 dBc with G = 7, -32 dBc with G = 0; ``small_signal`` passes
    * - R17
      - Adding a newer correlation into a waiting one doubles the input of
        the leaky average: A = 1000, C = 1000 and S = 2 give 1250 instead of
@@ -196,4 +196,17 @@ Findings
        for tap deltas only.
      - model unit test of the replacement; bench ``slots`` (averages against
        the model while software reads them)
-     - planned
+     - done: model test and ``slots`` pass
+   * - R18
+     - The top's own logic synthesizes to 22,300 cells, 1.6 times the
+       estimate; at the planned 0.55 mm the centre column cannot hold it,
+       and the long nets at the column's west cut take 124% of the Metal3
+       tracks (run T1).
+     - serious
+     - The column is sized from the synthesized area (691.7 um) and the
+       strip from its tracks (302.4 um); the die becomes 4.55 × 1.72 mm.
+       The long nets still take 72% of Metal3 and 62% of Metal5 at that
+       cut, over the target of 60%, and the column overflows inside.
+     - top global route (run T2)
+     - open
+

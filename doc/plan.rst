@@ -489,8 +489,23 @@ rotated with their pin edges vertical (two face each other across an 80 um
 channel and the third faces the logic), the combiner, the AHB-Lite slave, the
 bridge, the registers and the BIST controller. A south strip about 0.3 mm tall
 holds each lane's capture and output registers under its pins, the broadcast
-spine, and the correlation, update, memory and neighbour buses. The top is
-then about 4.2 × 1.7 mm.
+spine, and the correlation, update, memory and neighbour buses. The plan's
+estimate made the top about 4.2 × 1.7 mm.
+
+The first netlists changed these proportions. The partition is 931.68 ×
+1398.60 um, and the top's own logic is 22,300 cells (311,819 um2), 1.6 times
+the estimate of 14,000, almost all of it the average store and the combiner in
+the centre column. At the planned 0.55 mm the column could not hold that
+logic, which spilled into the strip and pushed the strip's nets across the
+partitions (run T1). The column is therefore sized for its logic at 55%
+density plus 20% for repair, 691.7 um, and the strip for its horizontal
+tracks, 302.4 um (472 long nets at 3.21 usable tracks per um need 244.7 um).
+The channels are 28.32 um, so that the lane pitch is 16 TopMetal1 pitches of
+60 um and every channel holds one supply pair. The die is 4551.84 ×
+1721.16 um, 2.64:1. The flow computes these figures from the partition's
+abstract and the synthesized area at every run. The supply taps stand on
+TopMetal2 at x = 455, 1366, 2276, 3186 and 4097 um, at y = 1701.6 um for VDD
+and y = 1671.6 um for VSS.
 
 South edge pin order, west to east: ``adc_valid``; for lanes 0 and 1 in turn
 ``adc_iL``, ``adc_qL``, ``dec_iL``, ``dec_qL``, most significant bit first;

@@ -14,4 +14,8 @@ L1    49d4060  imc_lane  placement   -1.957    -525.08    ..    ..        ..   4
                                                                                            selection into the first
                                                                                            multiplier stage
 L2    fe55aa0  imc_lane  placement   -0.347    -0.69      ..    ..        ..   421,465     within 5% of the period
+T1    ..       top       groute      ..        ..         ..    10,467    ..   ..          plan's proportions: column
+                                                                                           logic spilled into the strip
+T2    bc9606c  top       groute      -1.147    -45.8      ..    2,750     ..   ~413,000    widened column; misses on
+                                                                                           the average update depth
 ====  =======  ========  ==========  ========  =========  ====  ========  ===  ==========  ============================
