@@ -41,6 +41,9 @@ module warthog_imc_tb;
     localparam int STIM_SMALL = 2;
     localparam int STIM_EXTREME = 3;
     localparam int STIM_ALTERNATE = 4;
+    localparam int STIM_CONSTANT = 5;
+    localparam int STIM_PAIR = 6;
+    localparam int WINDOW_HISTORY = 8;
 
     typedef logic [TAPS*64-1:0] tap_word_t;
     typedef logic [FIELDS*12-1:0] avg_word_t;
@@ -192,6 +195,7 @@ module warthog_imc_tb;
     block_t      directed_block [$];
     logic        directed_valid [$];
     block_t      model_prev;
+    block_t      pattern_block [2];
     int          guard_lo;
     int          guard_hi;
 
@@ -199,6 +203,7 @@ module warthog_imc_tb;
     logic        ring_valid [RING];
     logic        ring_checked [RING];
     logic        ring_qualified [RING];
+    logic        ring_delta [RING];
     int          ring_edge [RING];
     block_t      ring_block [RING];
     block_t      ring_prev [RING];
@@ -224,15 +229,34 @@ module warthog_imc_tb;
     logic signed [17:0] inv_sum [LANES][256][TAPS];
     logic signed [17:0] inv_diff [LANES][256][TAPS];
 
-    // Average model from the observed outputs, window of 2 blocks
+    // Average model from the observed outputs, windows of 2 to 8 blocks
     logic        avg_model_on;
     int          avg_gain;
-    logic        corr_prev_valid;
-    longint      corr_prev [FIELDS];
+    int          avg_window;
+    int          window_fill;
+    int          window_head;
+    longint      window_corr [WINDOW_HISTORY][FIELDS];
+    logic [7:0]  window_states [WINDOW_HISTORY][4];
+    int          window_state_count [WINDOW_HISTORY];
     output_t     obs_prev;
-    logic [7:0]  corr_prev_states [4];
-    int          corr_prev_state_count;
     avg_candidate_t avg_cands [256][$];
+
+    // Updates of known size: every lane's output must come from its base taps after a whole
+    // number of updates, and all lanes must take the same updates
+    logic        delta_on;
+    logic        delta_zero_ok;
+    int          delta_jump;
+    tap_word_t   delta_base;
+    tap_word_t   delta_other;
+    int          delta_seen [LANES];
+    int          delta_split;
+    int          delta_run;
+    int          delta_sure;
+    int          delta_sure_from;
+    int          delta_sure_to;
+    int          delta_possible;
+    int          delta_possible_from;
+    int          delta_possible_to;
 
     // Case files
     logic        case_active;
@@ -496,12 +520,14 @@ module warthog_imc_tb;
             push_state_event(state, lo, hi);
         endfunction
 
-        // The lanes sample tune_load at T+2, and blocks with edge 1 in the 8 edges from there are not qualified
+        // The lanes sample tune_load at T+2, and blocks with edge 1 in the 8 edges from there are not qualified.
+        // Changes closer than that extend the guard of the one before.
         function automatic void note_tune_change(input int at_edge);
             cur_state = tune_state;
             if (in_sample_reset || bist_running)
                 return;
-            guard_lo = at_edge + 1;
+            if (guard_lo == FOREVER || guard_hi < at_edge)
+                guard_lo = at_edge + 1;
             guard_hi = at_edge + LOAD_GUARD;
             note_load(tune_state, at_edge + 3, at_edge + 3 + load_slack);
         endfunction
@@ -586,7 +612,7 @@ module warthog_imc_tb;
                 zero_lo = fall_edge + 4;
             end
             zero_hi = FOREVER;
-            corr_prev_valid = 1'b0;
+            window_fill = 0;
             avg_model_on = 1'b0;
             ctrl_value = CTRL_RESET;
             for (int lane = 0; lane < LANES; lane++)
@@ -656,6 +682,9 @@ module warthog_imc_tb;
             end else if (stim_mode == STIM_ALTERNATE) begin
                 valid = 1'b1;
                 block = uniform_block(e[0] ? 12'h800 : 12'h7ff);
+            end else if (stim_mode == STIM_CONSTANT || stim_mode == STIM_PAIR) begin
+                valid = 1'b1;
+                block = pattern_block[stim_mode == STIM_PAIR ? e % 2 : 0];
             end else if (stim_mode != STIM_IDLE) begin
                 valid = int'(stim_random() % 100) < valid_percent;
                 for (int k = 0; k < LANES * 2; k++)
@@ -675,6 +704,7 @@ module warthog_imc_tb;
             ring_valid[e % RING] = valid;
             ring_checked[e % RING] = !fir_unchecked && !case_active;
             ring_qualified[e % RING] = e < guard_lo || e > guard_hi;
+            ring_delta[e % RING] = delta_on && fir_unchecked && !case_active;
             ring_block[e % RING] = block;
             ring_prev[e % RING] = model_prev;
             if (valid)
@@ -795,7 +825,13 @@ module warthog_imc_tb;
             end
         endfunction
 
-        // Add the average word a window of the last two qualified blocks would leave
+        function automatic void push_avg_candidate(input logic [7:0] state, input avg_candidate_t cand);
+            avg_cands[state].push_back(cand);
+            if (avg_cands[state].size() > 600)
+                void'(avg_cands[state].pop_front());
+        endfunction
+
+        // Add the average word a window of the last 2^K qualified blocks would leave
         function automatic void note_window(input int at_edge, input int c, input logic qualified);
             longint corr [FIELDS];
             longint sum;
@@ -804,41 +840,54 @@ module warthog_imc_tb;
             avg_word_t word;
             logic [7:0] states [4];
             int count;
+            int length;
+            int first;
             avg_candidate_t cand;
             logic known;
             block_correlation(observed_output(), obs_prev, corr);
             count = state_candidates(c, states);
-            if (corr_prev_valid && qualified) begin
-                for (int f = 0; f < FIELDS; f++) begin
-                    sum = corr_prev[f] + corr[f];
-                    scaled = sat_range((sum + (longint'(1) <<< 12)) >>> 13, 16);
-                    average = sat_range(((scaled <<< avg_gain) + 8) >>> 4, 12);
-                    word[12*f +: 12] = average[11:0];
-                end
-                cand.word = word;
-                cand.stamp = at_edge;
-                cand.definite = corr_prev_state_count == 1 && count == 1 && corr_prev_states[0] == states[0];
-                for (int k = 0; k < corr_prev_state_count; k++) begin
-                    avg_cands[corr_prev_states[k]].push_back(cand);
-                    if (avg_cands[corr_prev_states[k]].size() > 600)
-                        void'(avg_cands[corr_prev_states[k]].pop_front());
-                end
-                for (int j = 0; j < count; j++) begin
-                    known = 1'b0;
-                    for (int k = 0; k < corr_prev_state_count; k++)
-                        if (corr_prev_states[k] == states[j])
-                            known = 1'b1;
-                    if (!known) begin
-                        avg_cands[states[j]].push_back(cand);
-                        if (avg_cands[states[j]].size() > 600)
-                            void'(avg_cands[states[j]].pop_front());
-                    end
-                end
+            if (!qualified) begin
+                window_fill = 0;
+                return;
             end
-            corr_prev = corr;
-            corr_prev_valid = qualified;
-            corr_prev_states = states;
-            corr_prev_state_count = count;
+
+            // Keep the block
+            for (int f = 0; f < FIELDS; f++)
+                window_corr[window_head][f] = corr[f];
+            window_states[window_head] = states;
+            window_state_count[window_head] = count;
+            window_head = (window_head + 1) % WINDOW_HISTORY;
+            if (window_fill < WINDOW_HISTORY)
+                window_fill = window_fill + 1;
+            length = 1 << avg_window;
+            if (window_fill < length)
+                return;
+
+            // Scale the window sums into the 12-bit averages
+            first = (window_head - length + WINDOW_HISTORY) % WINDOW_HISTORY;
+            for (int f = 0; f < FIELDS; f++) begin
+                sum = 0;
+                for (int k = 0; k < length; k++)
+                    sum = sum + window_corr[(first + k) % WINDOW_HISTORY][f];
+                scaled = sat_range((sum + (longint'(1) <<< (avg_window + 11))) >>> (avg_window + 12), 16);
+                average = sat_range(((scaled <<< avg_gain) + 8) >>> 4, 12);
+                word[12*f +: 12] = average[11:0];
+            end
+            cand.word = word;
+            cand.stamp = at_edge;
+            cand.definite = window_state_count[first] == 1 && count == 1 && window_states[first][0] == states[0];
+
+            // File it under every state the first and the last block may have had
+            for (int k = 0; k < window_state_count[first]; k++)
+                push_avg_candidate(window_states[first][k], cand);
+            for (int j = 0; j < count; j++) begin
+                known = 1'b0;
+                for (int k = 0; k < window_state_count[first]; k++)
+                    if (window_states[first][k] == states[j])
+                        known = 1'b1;
+                if (!known)
+                    push_avg_candidate(states[j], cand);
+            end
         endfunction
 
         function automatic void check_case_line(input int e);
@@ -910,7 +959,7 @@ module warthog_imc_tb;
                                    e, dec_valid, lane_text(seen, 0), lane_text(seen, 3)));
                 hold_out = '0;
                 obs_prev = '0;
-                corr_prev_valid = 1'b0;
+                window_fill = 0;
                 return;
             end
 
@@ -937,9 +986,11 @@ module warthog_imc_tb;
                 if (normal_ok && avg_model_on)
                     note_window(e, c, ring_qualified[idx]);
                 else
-                    corr_prev_valid = 1'b0;
+                    window_fill = 0;
             end else begin
-                corr_prev_valid = 1'b0;
+                if (ring_delta[idx])
+                    delta_match(c, seen);
+                window_fill = 0;
             end
             obs_prev = seen;
             hold_out = seen;
@@ -1215,8 +1266,8 @@ module warthog_imc_tb;
             end
         endtask
 
-        // A snapshot must equal one word the state held. Only every other pair of blocks
-        // forms a window, so the search starts at the third-last certain word before the read.
+        // A snapshot must equal one word the state held. Only every 2^K-th run of blocks
+        // forms a window, so the search starts 2^K + 1 certain words before the read.
         function automatic logic avg_snapshot_known(input logic [7:0] state, input avg_word_t word, input int lo, input int hi);
             int first;
             int definite_seen;
@@ -1225,7 +1276,7 @@ module warthog_imc_tb;
             for (int k = avg_cands[state].size() - 1; k >= 0; k--)
                 if (avg_cands[state][k].stamp < lo && avg_cands[state][k].definite) begin
                     definite_seen = definite_seen + 1;
-                    if (definite_seen == 3) begin
+                    if (definite_seen == (1 << avg_window) + 1) begin
                         first = k;
                         break;
                     end
@@ -1365,6 +1416,7 @@ module warthog_imc_tb;
         endtask
 
         `include "warthog_imc_tb_cases.svh"
+        `include "warthog_imc_tb_updates.svh"
         `include "warthog_imc_tb_edges.svh"
         `include "warthog_imc_tb_slots.svh"
         `include "warthog_imc_tb_bist.svh"
@@ -1467,9 +1519,27 @@ module warthog_imc_tb;
         hold_out = '0;
         avg_model_on = 1'b0;
         avg_gain = 0;
-        corr_prev_valid = 1'b0;
+        window_fill = 0;
+        window_head = 0;
+        avg_window = 1;
         obs_prev = '0;
-        corr_prev_state_count = 0;
+        delta_on = 1'b0;
+        delta_zero_ok = 1'b0;
+        delta_jump = 0;
+        delta_base = '0;
+        delta_other = '0;
+        delta_split = 0;
+        delta_run = 0;
+        delta_sure = 0;
+        delta_sure_from = FOREVER;
+        delta_sure_to = FOREVER;
+        delta_possible = 0;
+        delta_possible_from = FOREVER;
+        delta_possible_to = FOREVER;
+        for (int lane = 0; lane < LANES; lane++)
+            delta_seen[lane] = 0;
+        pattern_block[0] = '0;
+        pattern_block[1] = '0;
         case_active = 1'b0;
         case_start_request = 1'b0;
         case_start = 0;
@@ -1492,6 +1562,7 @@ module warthog_imc_tb;
             ring_valid[k] = 1'b0;
             ring_checked[k] = 1'b0;
             ring_qualified[k] = 1'b0;
+            ring_delta[k] = 1'b0;
             ring_block[k] = '0;
             ring_prev[k] = '0;
         end
@@ -1547,6 +1618,8 @@ module warthog_imc_tb;
                 steps.test_edges();
             "slots":
                 steps.test_slots();
+            "restart_commits":
+                steps.test_restart_commits();
             "bist":
                 steps.test_bist();
             "resets":

@@ -2,6 +2,11 @@
 
         localparam logic [7:0] BIST_STATE = 8'd20;
         localparam logic [7:0] BIST_NEXT = 8'd21;
+        // Windows whose update is still between the average store and the lanes when BIST
+        // starts lose it, about three at a window of 2; allow twice that
+        localparam int BIST_UPDATES_DROPPED = 6;
+        localparam int BIST_CYCLES_MIN = 2340;
+        localparam int BIST_CYCLES_MAX = 2860;
 
         int bist_busy_start;
         int bist_event;
@@ -97,24 +102,23 @@
             $display("bist: reset");
             power_on_reset(BIST_STATE);
 
-            // Taps, averages and traffic with a window of 2 cycles
+            // Averages, and updates of known size with a window of 2 cycles
             $display("bist: setup");
-            for (int lane = 0; lane < LANES; lane++) begin
-                write_taps(lane, BIST_STATE, random_taps(12000));
-                write_taps(lane, BIST_NEXT, random_taps(12000));
-            end
             write_avgs(BIST_STATE, random_avgs());
             write_avgs(BIST_NEXT, random_avgs());
-            write_step(32'h0000FFFF);
-            write_ctrl(32'h00000013);
             load_slack = BUSY_LOAD_SLACK;
-            stim_mode = STIM_RANDOM;
             valid_percent = 100;
+            delta_begin(BIST_STATE, BIST_NEXT);
             wait_edges(100);
 
-            // First BIST, started in traffic
-            $display("bist: first run");
+            // First BIST, started while updates are in flight: every lane stops at the same one
+            $display("bist: first run, with updates in flight");
+            delta_sure_to = edge_count - 24;
             start_bist(start_edge);
+            delta_possible_to = edge_count;
+            wait_edges(8);
+            delta_jump = 0;
+            delta_zero_ok = 1'b1;
 
             // Memories refuse, registers answer
             expect_error(1'b0, tap_addr(0, BIST_STATE, 0), 3'd2, "tap read during BIST");
@@ -144,6 +148,19 @@
                 states.push_back(8'(test_random()));
             check_memories_zero(states);
             wait_edges(60);
+            if (delta_seen[0] < DELTA_MIN_UPDATES)
+                fail($sformatf("only %0d updates before BIST, too few to check that they stop", delta_seen[0]));
+            delta_count_check(delta_seen[0], BIST_UPDATES_DROPPED, "bist: updates until BIST");
+
+            // Back to zero steps and the plain filter check
+            write_step(32'h0000FFFF);
+            write_ctrl(32'h00000013);
+            delta_on = 1'b0;
+            for (int lane = 0; lane < LANES; lane++)
+                define_taps(lane, sram_tap[lane][cur_state], edge_count + 1);
+            fir_unchecked = 1'b0;
+            stim_mode = STIM_RANDOM;
+            wait_edges(20);
 
             // Taps written again take effect
             $display("bist: taps written again");
@@ -170,6 +187,10 @@
             if (second_length > first_length + 60 || second_length < first_length - 60)
                 fail($sformatf("second BIST took %0d cycles against %0d: the start while busy was not ignored",
                                second_length, first_length));
+            if (first_length < BIST_CYCLES_MIN || first_length > BIST_CYCLES_MAX)
+                fail($sformatf("first BIST took about %0d cycles, expected about 2,600", first_length));
+            if (second_length < BIST_CYCLES_MIN || second_length > BIST_CYCLES_MAX)
+                fail($sformatf("second BIST took about %0d cycles, expected about 2,600", second_length));
             states = '{BIST_NEXT};
             check_memories_zero(states);
             wait_edges(40);

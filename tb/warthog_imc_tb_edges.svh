@@ -151,6 +151,7 @@
         task automatic check_state_words();
             tap_word_t word;
             tap_word_t second;
+            tap_word_t words [LANES];
             avg_word_t avg;
 
             // Words not written since reset keep 0
@@ -177,6 +178,22 @@
             write_ok(tap_addr(2, 8'd20, TAP_WORDS - 1), 32'h55556666);
             commit_end(2, 1'b1);
             expect_taps(2, 8'd20, word, "staging of another lane");
+
+            // Staging registers of all lanes filled word by word in turn, beside reads of the same word
+            for (int lane = 0; lane < LANES; lane++)
+                words[lane] = random_taps(32767);
+            for (int w = 0; w < TAP_WORDS - 1; w++)
+                for (int lane = 0; lane < LANES; lane++) begin
+                    write_ok(tap_addr(lane, 8'd22, w), words[lane][32*w +: 32]);
+                    expect_read(tap_addr(1, 8'd20, w), sram_tap[1][8'd20][32*w +: 32], "read between staged writes");
+                end
+            for (int lane = 0; lane < LANES; lane++) begin
+                commit_begin(lane, 8'd22, words[lane]);
+                write_ok(tap_addr(lane, 8'd22, TAP_WORDS - 1), words[lane][32*(TAP_WORDS-1) +: 32]);
+                commit_end(lane, 1'b1);
+            end
+            for (int lane = 0; lane < LANES; lane++)
+                expect_taps(lane, 8'd22, words[lane], "staging filled in turn");
 
             // The averages stage the same way
             avg = '0;

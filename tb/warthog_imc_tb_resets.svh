@@ -204,6 +204,37 @@
             endcase
         endtask
 
+        // Reset k edges into a fetch or a commit of one lane; that lane must answer the next access
+        task automatic tap_access_reset_trial(input int lane, input int k);
+            ahb_op_t     op;
+            ahb_result_t r;
+            logic [7:0]  state;
+            logic [7:0]  next;
+            string       access;
+            state = reset_states[(lane + k) % 4];
+            next = reset_states[(lane + k + 1) % 4];
+            if (k % 2 == 0) begin
+                op = make_op(1'b0, tap_addr(lane, state, 0), 32'h0);
+                access = "fetch";
+            end else begin
+                op = make_op(1'b1, tap_addr(lane, 8'd200, TAP_WORDS - 1), test_random());
+                access = "commit";
+            end
+            fork
+                ahb_single(op, r);
+                begin
+                    wait_edges(k);
+                    pulse_sample_reset(SAMPLE_RESET_MIN);
+                end
+            join
+            if (!r.error && !op.write && r.rdata !== sram_tap[lane][state][31:0])
+                fail($sformatf("sample reset %0d edges into a fetch of lane %0d: OKAY with 0x%08h, expected 0x%08h",
+                               k, lane, r.rdata, sram_tap[lane][state][31:0]));
+            wait_until_ps(sample_rise_ps + BRIDGE_RELEASE_LIMIT * 10000);
+            expect_read(tap_addr(lane, next, 0), sram_tap[lane][next][31:0],
+                        $sformatf("lane %0d after a sample reset %0d edges into its %s", lane, k, access));
+        endtask
+
         task automatic test_resets();
             ahb_result_t r;
             int          reference_waits;
@@ -293,6 +324,33 @@
                 random_start_state();
                 reset_trial(RESET_KIND_BOTH, k, ctrl_value);
             end
+
+            // Sample reset in each edge of a fetch or a commit, lane by lane, then the same lane again
+            $display("resets: sample reset in each of %0d edges of a tap access, in each lane", count);
+            for (int lane = 0; lane < LANES; lane++)
+                for (int k = 0; k < count; k++)
+                    tap_access_reset_trial(lane, k);
+
+            // A sample reset while an update waits behind loads
+            $display("resets: sample reset while an update waits");
+            delta_begin(8'h0C, 8'h0D);
+            wait_edges(80);
+            fork
+                tune_storm(8'h0C, 8'h0D, 40);
+                begin
+                    wait_edges(12);
+                    pulse_sample_reset(SAMPLE_RESET_MIN);
+                end
+            join
+
+            // The working registers take an update one edge before the SRAM, so the reset can leave one fewer
+            for (int lane = 0; lane < LANES; lane++)
+                if (delta_seen[lane] > 0)
+                    delta_seen[lane] = delta_seen[lane] - 1;
+            wait_until_ps(sample_rise_ps + BRIDGE_RELEASE_LIMIT * 10000);
+            wait_edges(40);
+            delta_end(8'h0C, "reset while an update waits", 1'b0);
+            stim_mode = STIM_RANDOM;
 
             // Memory contents survive every reset
             $display("resets: taps read back");

@@ -172,6 +172,11 @@
                 endcase
             end
 
+            // Averages exact to the last bit, and longer windows
+            test_window_sums(cur_state);
+            write_ctrl(CTRL_ADAPT);
+            avg_gain = 1;
+
             // Tap updates with nonzero steps: invariants of the cross-coupled update
             $display("slots: nonzero-step trials");
             avg_model_on = 1'b0;
@@ -233,6 +238,15 @@
             fir_unchecked = 1'b0;
             wait_edges(20);
 
+            // Displaced updates merge, in states with bit 4 clear and set
+            test_merged_updates(8'h2A, 8'h2B);
+            test_merged_updates(8'h3A, 8'h3B);
+            set_tune(SLOT_A);
+            write_step(STEP_ZERO);
+            write_ctrl(CTRL_ADAPT);
+            stim_mode = STIM_RANDOM;
+            wait_edges(20);
+
             // A state that changes every cycle must not hold the bus
             $display("slots: state change on every edge");
             stop = 1'b0;
@@ -251,5 +265,39 @@
                 end
             join
             wait_edges(40);
+            drain_blocks(LATENCY + 4);
+        endtask
+
+        // Commits to the state under update, each after a fetch placed beside the first update
+        // that follows a pause. The fetch can leave the tap store issuing every update one edge
+        // after it arrives, and a commit must still end within the longest data phase.
+        task automatic test_restart_commits();
+            max_edges = 12000;
+
+            $display("restart_commits: reset");
+            power_on_reset(SLOT_A);
+            $display("restart_commits: setup");
+            for (int l = 0; l < LANES; l++) begin
+                write_taps(l, SLOT_A, random_taps(6000));
+                write_taps(l, SLOT_B, random_taps(6000));
+                write_taps(l, SLOT_C, random_taps(6000));
+            end
+            write_step(STEP_ZERO);
+            write_ctrl(CTRL_ADAPT);
+            load_slack = BUSY_LOAD_SLACK;
+            stim_mode = STIM_RANDOM;
+            valid_percent = 100;
+            wait_edges(40);
+
+            // Pause the updates with two state changes, then fetch and commit at each offset
+            for (int offset = 0; offset < 24; offset++) begin
+                $display("restart_commits: offset %0d of 24, lane %0d", offset, offset % LANES);
+                set_tune(other_state(cur_state));
+                set_tune(other_state(cur_state));
+                wait_edges(offset);
+                expect_read(tap_addr(offset % LANES, SLOT_C, 0), sram_tap[offset % LANES][SLOT_C][31:0], "fetch at the restart");
+                commit_and_check(offset % LANES, cur_state, "commit after a fetch at the restart");
+                wait_edges(40);
+            end
             drain_blocks(LATENCY + 4);
         endtask
