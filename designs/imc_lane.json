@@ -60,7 +60,8 @@
       "+test=slots",
       "+test=bist",
       "+test=resets",
-      "+test=edges"
+      "+test=edges",
+      "+test=restart_commits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -149,10 +149,10 @@ update and load, one state    The working registers end with the update applied:
                               state is current.
 update and snapshot read      The snapshot holds the state word before or after
                               the update, by command order, never a mix.
-update and commit, one state  A waiting update is written first and the commit
-                              overwrites it. An update that arrives after the
-                              commit was issued adds its delta to the written
-                              value.
+update and commit, one state  An update already waiting when the commit arrives
+                              is written first and the commit overwrites it. An
+                              update that arrives after the commit waits behind
+                              it and adds its delta to the written value.
 load and commit, one state    The working registers end with the committed value
                               in either order.
 load and a waiting access     One load goes ahead of a waiting access; the next

@@ -264,8 +264,13 @@ this order:
 2. a state load, unless the previous command was a load and a software access
    is waiting (so a tuning state that changes every cycle cannot starve the
    bus);
-3. a software access, unless it is a commit to the state of a waiting
-   update, which then goes first (the order is always update, then write);
+3. a software access, unless it is a commit to the state of an update that
+   was already waiting when the commit arrived, which then goes first (the
+   order is always update, then write); updates of that state that arrive
+   later wait behind the commit, so a commit waits for one update at most
+   (an update sampled on the commit's own edge counts as waiting, and one
+   update that arrives while the earlier one is held back by a load is kept
+   in a register of its own until the commit has issued);
 4. an update.
 
 An update that cannot be issued when it arrives waits in one pending register

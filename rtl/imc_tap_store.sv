@@ -95,6 +95,8 @@ module imc_tap_store #(
     logic                     sw_need_command;
     logic                     sw_answer_now;
     logic                     sw_commit_blocked;
+    logic                     commit_arrival;
+    logic                     commit_behind_q;
 
     // staging and snapshot
     logic [WORD_WIDTH-1:0]    staging;
@@ -118,6 +120,15 @@ module imc_tap_store #(
     logic [DELTA_WIDTH-1:0]   pend_d_merged;
     logic [DELTA_WIDTH-1:0]   pend_c_now;
     logic [DELTA_WIDTH-1:0]   pend_d_now;
+    logic                     pend_first_issue;
+    logic                     pend_take_later;
+
+    // update behind a commit
+    logic                     later_full_q;
+    logic [DELTA_WIDTH-1:0]   later_c_q;
+    logic [DELTA_WIDTH-1:0]   later_d_q;
+    logic                     later_take;
+    logic                     later_clk;
 
     // issue
     logic                     bist_block;
@@ -264,7 +275,7 @@ module imc_tap_store #(
     assign sw_snapshot_hit = snapshot_valid_q && (snapshot_state_q == sw_state_q) && (sw_word_q != 3'd0);
     assign sw_need_command = sw_valid_q && !sw_issued_q && (sw_write_q ? (sw_word_q == LAST_WORD) : !sw_snapshot_hit);
     assign sw_answer_now = sw_valid_q && !sw_issued_q && !sw_need_command;
-    assign sw_commit_blocked = sw_write_q && pend_full_q && (pend_state_q == sw_state_q);
+    assign sw_commit_blocked = sw_write_q && commit_behind_q;
     assign answer_pipe = dat_valid_q && (dat_type_q == CMD_READ || dat_type_q == CMD_COMMIT);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -288,6 +299,23 @@ module imc_tap_store #(
             end else if (answer_pipe) begin
                 sw_issued_q <= 1'b0;
             end
+        end
+    end
+
+    // note an update waiting ahead of a commit
+    // Only an update of the commit's state that is in the pending register after the
+    // commit's own edge goes first. Later ones wait behind the commit, so a stream of
+    // updates that each wait one edge cannot hold the commit back.
+    assign commit_arrival = sw_hit_lane && mem_write && (mem_word == LAST_WORD) && !bist_begin;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_behind_q <= 1'b0;
+        end else if (commit_arrival) begin
+            commit_behind_q <= pend_take_port ? (upd_state == mem_state)
+                                              : (pend_full_q && !pick_update && (pend_state_q == mem_state));
+        end else if (pick_update || bist_begin) begin
+            commit_behind_q <= 1'b0;
         end
     end
 
@@ -381,7 +409,7 @@ module imc_tap_store #(
             cmd_c_q <= beat0_c_q;
             cmd_d_q <= upd_data;
             cmd_merge_q <= 1'b0;
-        end else if (port_update) begin
+        end else if (port_update && !commit_behind_q) begin
             cmd_c_q <= pend_c_merged;
             cmd_d_q <= upd_data;
             cmd_merge_q <= 1'b1;
@@ -616,9 +644,11 @@ module imc_tap_store #(
     // A later update of the pending state that cannot issue is added one edge after it
     // arrives, from the beat registers, and the pending update can issue on that edge with
     // the merged delta. One that arrives at a free slot issues at once with the pending one.
-    assign pend_take_port = port_update && !pend_full_q && !pick_update;
-    assign pend_merge = port_update && pend_full_q && !pick_update && (upd_state == pend_state_q);
-    assign pend_enable = pend_take_port || merge_due_q;
+    assign pend_first_issue = pick_update && commit_behind_q;
+    assign pend_take_port = port_update && (pend_first_issue ? !later_full_q : (!pend_full_q && !pick_update));
+    assign pend_take_later = pend_first_issue && later_full_q;
+    assign pend_merge = port_update && pend_full_q && !pick_update && !commit_behind_q && (upd_state == pend_state_q);
+    assign pend_enable = pend_take_port || pend_take_later || merge_due_q;
 
     for (genvar t = 0; t < TAPS; t++) begin : gen_merge
         assign pend_c_merged[16*t +: 16] = add16(pend_c_q[16*t +: 16], beat0_c_q[16*t +: 16]);
@@ -640,8 +670,16 @@ module imc_tap_store #(
             pend_c_q <= '0;
             pend_d_q <= '0;
         end else begin
-            pend_c_q <= pend_take_port ? beat0_c_q : pend_c_merged;
-            pend_d_q <= pend_take_port ? upd_data : pend_d_merged;
+            if (pend_take_port) begin
+                pend_c_q <= beat0_c_q;
+                pend_d_q <= upd_data;
+            end else if (pend_take_later) begin
+                pend_c_q <= later_c_q;
+                pend_d_q <= later_d_q;
+            end else begin
+                pend_c_q <= pend_c_merged;
+                pend_d_q <= pend_d_merged;
+            end
         end
     end
 
@@ -651,15 +689,48 @@ module imc_tap_store #(
             pend_state_q <= 8'd0;
             merge_due_q <= 1'b0;
         end else begin
-            merge_due_q <= pend_merge && !bist_begin;
+            merge_due_q <= (pend_merge || (pend_take_later && port_update)) && !bist_begin;
             if (bist_begin) begin
                 pend_full_q <= 1'b0;
             end else if (pend_take_port) begin
                 pend_full_q <= 1'b1;
                 pend_state_q <= upd_state;
-            end else if (pick_update && pend_full_q) begin
+            end else if (pick_update && pend_full_q && !pend_take_later) begin
                 pend_full_q <= 1'b0;
             end
+        end
+    end
+
+    // hold an update that arrives behind a commit
+    // While the update ahead of a commit waits, a later one of its state is kept apart here
+    // and moves to the pending register when the first issues. At most one arrives in that
+    // time, because the first waits for one load at most.
+    assign later_take = port_update && commit_behind_q && !pick_update;
+
+    imc_clock_gate u_later_gate (
+        .clk         (clk),
+        .enable      (later_take),
+        .test_enable (test_enable),
+        .gated_clk   (later_clk)
+    );
+
+    always_ff @(posedge later_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            later_c_q <= '0;
+            later_d_q <= '0;
+        end else begin
+            later_c_q <= beat0_c_q;
+            later_d_q <= upd_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            later_full_q <= 1'b0;
+        end else if (later_take) begin
+            later_full_q <= 1'b1;
+        end else if (pend_first_issue || bist_begin) begin
+            later_full_q <= 1'b0;
         end
     end
 
@@ -889,7 +960,7 @@ module imc_tap_store #(
                 check_read_addr_q[i] <= check_read_addr_q[i-1];
             end
 
-            if (pend_take_port) begin
+            if (pend_take_port || pend_take_later) begin
                 pend_age_q <= 3'd1;
                 pend_displaced_q <= issue;
             end else if (pend_full_q) begin
@@ -941,6 +1012,10 @@ module imc_tap_store #(
                     else $error("tap store: update of state %0d meets a pending update of state %0d", upd_state, pend_state_q);
                 assert (!merge_due_q)
                     else $error("tap store: update beat 1 on two successive edges");
+            end
+            if (later_take) begin
+                assert (!later_full_q)
+                    else $error("tap store: second update of state %0d behind a commit while the first waits", upd_state);
             end
             assert (!(tune_load && bist_busy_q))
                 else $error("tap store: load request while BIST runs");

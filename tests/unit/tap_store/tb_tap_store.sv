@@ -110,6 +110,7 @@ module tb_tap_store;
     // observations
     int           edge_now = 0;
     int           errors = 0;
+    int           later_takes = 0;
     access_t      accesses [$];
     command_t     commands [$];
     answer_t      answers [$];
@@ -156,6 +157,9 @@ module tb_tap_store;
         end
         if (mem_ack) begin
             answers.push_back('{edge_now, mem_rdata});
+        end
+        if (u_dut.later_take) begin
+            later_takes++;
         end
     end
 
@@ -515,6 +519,63 @@ module tb_tap_store;
         update_edge = find_command(CMD_UPDATE, 9, base);
         check(update_edge == base + 2 && commit_edge == base + 4, "displaced update did not go ahead of the commit to its state");
         check(sram_word(9) == value, "commit did not overwrite the update");
+    endtask
+
+    task automatic test_commit_after_restart();
+        int later_before;
+        $display("test: commit to the state of updates that each wait one edge");
+        later_before = later_takes;
+        for (int offset = 0; offset < 4; offset++) begin
+            for (int load_offset = -1; load_offset <= 1; load_offset++) begin
+                int base;
+                int arrival;
+                int commit_edge;
+                int updates_ahead;
+                word_t value;
+                word_t expected;
+                delta_t c;
+                delta_t d;
+
+                // fetch another state, then start updates one edge after the fetch issues
+                load_state(9);
+                value = pattern(9, 40 + offset);
+                for (int w = 0; w < 2 * TAPS - 1; w++) begin
+                    write_word(9, w, value[32*w +: 32]);
+                end
+                base = edge_now + 4;
+                schedule_request(base, 1'b0, 12, 0, 32'd0);
+                for (int k = 0; k < 40; k++) begin
+                    schedule_update(base + 2 + 2 * k, 9, make_delta(k % 7 - 3), make_delta(5 - k % 11));
+                end
+
+                // commit in the middle of the stream, with or without a load beside it
+                arrival = base + 21 + offset;
+                schedule_request(arrival, 1'b1, 9, 2 * TAPS - 1, value[32*(2*TAPS-1) +: 32]);
+                if (load_offset >= 0) begin
+                    tune_at[arrival + load_offset] = 8'd4;
+                end
+                wait_until_edge(base + 2 + 2 * 40 + 12);
+
+                // only updates sampled after the commit add to the committed word
+                expected = value;
+                for (int k = 0; k < 40; k++) begin
+                    if (base + 2 + 2 * k > arrival) begin
+                        expected = apply_update(expected, make_delta(k % 7 - 3), make_delta(5 - k % 11));
+                    end
+                end
+                commit_edge = find_command(CMD_COMMIT, 9, arrival);
+                updates_ahead = count_commands(CMD_UPDATE, arrival + 1, commit_edge - 1);
+                $display("  offset %0d, load at %0d: commit issued %0d edges after its request, %0d update ahead of it",
+                         offset, load_offset, commit_edge - arrival, updates_ahead);
+                check(commit_edge >= 0 && commit_edge <= arrival + 6,
+                      $sformatf("offset %0d: commit not issued within 6 edges of its request", offset));
+                check(updates_ahead <= 1, $sformatf("offset %0d: %0d updates went ahead of the commit", offset, updates_ahead));
+                check(sram_word(9) == expected, $sformatf("offset %0d, load at %0d: SRAM word wrong after the commit", offset, load_offset));
+                check(!u_dut.pend_full_q, "pending register still full after the stream");
+            end
+        end
+        $display("  %0d updates held behind a commit while the update ahead of it waited", later_takes - later_before);
+        check(later_takes > later_before, "no update arrived while the update ahead of a commit waited");
     endtask
 
     task automatic test_pending_merge();
@@ -916,6 +977,7 @@ module tb_tap_store;
             test_read_and_update();
             test_commit_and_update();
             test_commit_waits_for_pending();
+            test_commit_after_restart();
             test_pending_merge();
             test_merge_then_issue();
             test_merge_at_free_slot();
