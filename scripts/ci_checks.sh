@@ -39,7 +39,7 @@ check floorplan_lane make check-floorplan
 
 # constraints before routing at every level
 check early_lane make early-lane
-check early_top make early-top
+check early_top make early-top TOP_LANE_VIEWS_DIR=build/imc_lane/views_early
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,10 @@
 include = "signoff/warthog_imc.limits.toml"
 design = "design.json"
 
+# the partition's views: routed by default, the placed ones for an early run
+[vars]
+lane_views = "build/imc_lane/views"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -11,8 +15,8 @@ gds = "build/warthog_imc/final.gds"
 
 [[macro]]
 name = "imc_lane"
-lef = "build/imc_lane/views/imc_lane.lef"
-lib = { slow = "build/imc_lane/views/imc_lane_slow.lib", typical = "build/imc_lane/views/imc_lane_typ.lib", fast = "build/imc_lane/views/imc_lane_fast.lib" }
+lef = "$lane_views/imc_lane.lef"
+lib = { slow = "$lane_views/imc_lane_slow.lib", typical = "$lane_views/imc_lane_typ.lib", fast = "$lane_views/imc_lane_fast.lib" }
 
 # scan ports and enables exist in the RTL; the flow swaps in scan flops and stitches the chains
 [[inserted]]

@@ -37,7 +37,7 @@ PYTHON_EXE ?= python3
 FORCE:
 
 # Stamps are refreshed on every run and change their date only when their inputs' content changes.
-$(TOP_BUILD)/stamps/synth: FORCE
+$(TOP_BUILD)/stamps/synth: FORCE $(TOP_LANE_VIEWS)
 	@$(STAMP) $@ $(shell python3 $(TOP_FLOW_DIR)/top_rtl.py .) $(TOP_FLOW_DIR)/top_rtl.py $(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEWS) -- $(abspath $(TOP_LANE_VIEWS_DIR)) "$(TOP_ORFS_ARGS)" "$(TOOL_VERSIONS)"
 
 $(TOP_BUILD)/stamps/floorplan: FORCE
@@ -88,5 +88,5 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/groute
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 
 # constraints of every mode on the synthesized netlist, with the partition's views
-early-top: $(TOP_BUILD)/1_synth.odb
-	signoff run signoff/warthog_imc.toml --early $(TOP_BUILD)/1_synth.v
+early-top: $(TOP_BUILD)/1_synth.odb $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib
+	signoff run signoff/warthog_imc.toml --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS_DIR)
