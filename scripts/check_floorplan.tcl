@@ -171,7 +171,8 @@ proc chain_successors {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {$pin eq "A" && [string match sg13g2_buf* $master]} {
+    } elseif {$pin eq "A" && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
+      # hold repair puts delay cells on shift paths, so follow them like buffers
       lappend found {*}[chain_successors [[$inst findITerm X] getNet]]
     }
   }

@@ -18,8 +18,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
-# corners
+# corners, with the wire capacitance that sign-off gives the nominal extraction rules
 export CORNERS = slow fast
+export WIRE_CAP_FACTORS = slow 1.12 fast 0.88 typ 1.0
 
 # constraints
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/imc_lane/func.sdc
@@ -61,10 +62,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_8
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
+export SETUP_WIRE_LENGTH = 450
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SEQUENCE_UNBUFFERED = unbuffer,sizeup,swap,clone
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(LANE_FLOW_DIR)/fastroute.tcl
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+export GROUTE_SLACK_FLOOR = -0.1
+
+# fill, without decap cells, which break M1.b
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -6,6 +6,8 @@ LANE_SDC ?= constraints/imc_lane/func.sdc
 LANE_STAMPS := $(LANE)/stamps
 LANE_RESULTS := $(LANE)/orfs/results/ihp-sg13g2/imc_lane/base
 LANE_VIEWS := $(LANE)/views
+LANE_EARLY_VIEWS := $(LANE)/views_early
+LANE_FINAL_CORNERS := slow fast typ
 
 include flow/common/design.mk
 LANE_RTL := $(or $(VERILOG_FILES),$(wildcard $(call design_rtl,designs/imc_lane.json)))
@@ -20,14 +22,19 @@ lane_stage = $(LANE_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) 
 LANE_COMMON := $(LANE_CONFIG) flow/common/open.tcl
 LANE_CONSTRAINTS = $(sort $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))*.sdc))
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-gplace lane-place lane-views \
-	ci-flow check-floorplan early-lane clean-lane
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gplace lane-place lane-cts lane-groute lane-route \
+	lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-gplace: $(LANE)/4_gplace.odb
 lane-place: $(LANE)/5_place.odb
-lane-views: $(LANE_VIEWS)/imc_lane.lef $(LANE_VIEWS)/imc_lane_slow.lib $(LANE_VIEWS)/imc_lane_fast.lib
+lane-cts: $(LANE)/6_cts.odb
+lane-groute: $(LANE)/7_groute.odb
+lane-route: $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
+lane-gds: $(LANE)/9_final.gds
+lane-views: $(LANE_VIEWS)/imc_lane.lef $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE_VIEWS)/imc_lane_$(corner).lib)
+lane-views-early: $(LANE_EARLY_VIEWS)/imc_lane.lef $(LANE_EARLY_VIEWS)/imc_lane_slow.lib $(LANE_EARLY_VIEWS)/imc_lane_fast.lib
 
 # synthesis
 $(LANE_STAMPS)/synth: FORCE
@@ -70,15 +77,76 @@ $(LANE_STAMPS)/place: FORCE | $(LANE)/4_gplace.odb
 $(LANE)/5_place.odb: $(LANE_STAMPS)/place
 	$(call lane_stage,flow/imc_lane/place.tcl,5_place)
 
-# early abstract, one session a corner
-$(LANE_STAMPS)/views: FORCE | $(LANE)/5_place.odb
-	@$(STAMP) $@ $(LANE)/5_place.odb flow/imc_lane/views.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+# clock tree, repair at both corners and detailed placement
+$(LANE_STAMPS)/cts: FORCE | $(LANE)/5_place.odb
+	@$(STAMP) $@ $(LANE)/5_place.odb flow/imc_lane/cts.tcl flow/imc_lane/report.tcl flow/common/timing.tcl \
+		flow/common/clocks.tcl flow/common/area.tcl flow/imc_lane/fastroute.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE)/6_cts.odb: $(LANE_STAMPS)/cts
+	$(call lane_stage,flow/imc_lane/cts.tcl,6_cts)
+	$(call lane_stage,flow/imc_lane/report.tcl,6_cts_slow,REPORT_STAGE=6_cts REPORT_CORNER=slow)
+	$(call lane_stage,flow/imc_lane/report.tcl,6_cts_fast,REPORT_STAGE=6_cts REPORT_CORNER=fast)
+	$(call lane_stage,flow/imc_lane/report.tcl,6_cts_typ,REPORT_STAGE=6_cts REPORT_CORNER=typ)
+
+# global route, antenna and incremental repair, judged before detailed routing
+$(LANE_STAMPS)/groute: FORCE | $(LANE)/6_cts.odb
+	@$(STAMP) $@ $(LANE)/6_cts.odb flow/imc_lane/groute.tcl flow/imc_lane/picture.py flow/common/timing.tcl \
+		flow/common/area.tcl flow/imc_lane/fastroute.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE)/7_groute.odb: $(LANE_STAMPS)/groute
+	$(call lane_stage,flow/imc_lane/groute.tcl,7_groute) || { test ! -f $(LANE)/7_groute_failed.def || \
+		$(PYTHON_EXE) flow/imc_lane/picture.py $(LANE)/7_groute_failed.def $(LANE)/reports/7_groute_congestion.rpt \
+			$(LANE)/reports/7_groute_congestion.png $(LANE_PICTURE_LEFS); exit 1; }
+	$(PYTHON_EXE) flow/imc_lane/picture.py $(LANE)/7_groute.def $(LANE)/reports/7_groute_congestion.rpt \
+		$(LANE)/reports/7_groute_congestion.png $(LANE_PICTURE_LEFS)
+
+# detailed route, fill and the routed netlist and DEF
+$(LANE_STAMPS)/route: FORCE | $(LANE)/7_groute.odb
+	@$(STAMP) $@ $(LANE)/7_groute.odb flow/imc_lane/route.tcl flow/common/area.tcl $(LANE_COMMON)
+
+$(LANE)/8_route.odb: $(LANE_STAMPS)/route
+	$(call lane_stage,flow/imc_lane/route.tcl,8_route)
+
+# extraction and final timing, one session a corner
+$(LANE_STAMPS)/final: FORCE | $(LANE)/8_route.odb
+	@$(STAMP) $@ $(LANE)/8_route.odb flow/imc_lane/report.tcl flow/common/timing.tcl flow/common/clocks.tcl \
+		flow/common/area.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE)/8_route_%.spef: $(LANE_STAMPS)/final
+	$(call lane_stage,flow/imc_lane/report.tcl,8_final_$*,REPORT_STAGE=8_route REPORT_CORNER=$* REPORT_SPEF=$(abspath $@))
+
+# GDS from the routed DEF and the kit's layouts
+LANE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+LANE_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+$(LANE_STAMPS)/gds: FORCE | $(LANE)/8_route.odb
+	@$(STAMP) $@ $(LANE)/8_route.def flow/common/stream.py -- $(LANE_PICTURE_LEFS) $(LANE_GDS_INPUTS)
+
+$(LANE)/9_final.gds: $(LANE_STAMPS)/gds
+	$(PYTHON_EXE) flow/common/stream.py imc_lane $(LANE)/8_route.def $@ $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(LANE_PICTURE_LEFS) --gds $(LANE_GDS_INPUTS)
+
+# routed abstract and timing models, one session a corner
+$(LANE_STAMPS)/views: FORCE | $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
+	@$(STAMP) $@ $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef) \
+		flow/imc_lane/views.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
 
 $(LANE_VIEWS)/imc_lane.lef: $(LANE_STAMPS)/views
-	$(call lane_stage,flow/imc_lane/views.tcl,6_views_lef,VIEW=lef)
+	$(call lane_stage,flow/imc_lane/views.tcl,9_views_lef,VIEW=lef VIEW_STAGE=8_route VIEW_DIR=$(abspath $(LANE_VIEWS)))
 
 $(LANE_VIEWS)/imc_lane_%.lib: $(LANE_STAMPS)/views
-	$(call lane_stage,flow/imc_lane/views.tcl,6_views_$*,VIEW=$*)
+	$(call lane_stage,flow/imc_lane/views.tcl,9_views_$*,VIEW=$* VIEW_STAGE=8_route VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+		VIEW_SPEF=$(abspath $(LANE)/8_route_$*.spef))
+
+# early abstract of the placed partition, for the top's first trials
+$(LANE_STAMPS)/views_early: FORCE | $(LANE)/5_place.odb
+	@$(STAMP) $@ $(LANE)/5_place.odb flow/imc_lane/views.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE_EARLY_VIEWS)/imc_lane.lef: $(LANE_STAMPS)/views_early
+	$(call lane_stage,flow/imc_lane/views.tcl,6_views_lef,VIEW=lef VIEW_STAGE=5_place VIEW_DIR=$(abspath $(LANE_EARLY_VIEWS)))
+
+$(LANE_EARLY_VIEWS)/imc_lane_%.lib: $(LANE_STAMPS)/views_early
+	$(call lane_stage,flow/imc_lane/views.tcl,6_views_$*,VIEW=$* VIEW_STAGE=5_place VIEW_DIR=$(abspath $(LANE_EARLY_VIEWS)))
 
 # landing checks
 ci-flow: $(LANE)/4_gplace.odb
@@ -92,4 +160,5 @@ early-lane: $(LANE)/4_gplace.odb
 	signoff run signoff/imc_lane.toml --early $<
 
 clean-lane:
-	rm -rf $(LANE)/orfs $(LANE)/stamps $(LANE)/*.odb $(LANE_VIEWS) $(LANE)/reports
+	rm -rf $(LANE)/orfs $(LANE)/stamps $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.spef $(LANE)/*.gds \
+		$(LANE)/*.guide $(LANE_VIEWS) $(LANE_EARLY_VIEWS) $(LANE)/reports
