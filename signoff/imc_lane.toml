@@ -3,8 +3,8 @@ design = "designs/imc_lane.json"
 
 [files]
 synth = "build/imc_lane/orfs/results/ihp-sg13g2/imc_lane/base/1_2_yosys.v"
-odb = "build/imc_lane/final.odb"
-gds = "build/imc_lane/final.gds"
+odb = "build/imc_lane/8_route.odb"
+gds = "build/imc_lane/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

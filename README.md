@@ -10,9 +10,9 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed imc_lane partition, run L3](doc/images/lane_routed.png)
+![routed imc_lane partition, run L4](doc/images/lane_routed.png)
 
-The routed partition (run L3): the two tap SRAMs stand rotated along its west
+The routed partition (run L4): the two tap SRAMs stand rotated along its west
 and east edges, and the filter and correlator fill the south next to the pins.
 The top's placement is in `doc/images/top_placed.png` (run T2).
 
@@ -32,21 +32,22 @@ Closed, with the run that shows it:
   28 of 30 and 17 of 20 in the partition;
 - constraints of the three modes at both levels; the early sign-off run
   passes on both levels;
-- the partition through routing with no router or antenna violation (L3).
+- the partition through routing with no router or antenna violation, setup
+  +0.018 ns and hold +0.045 ns by signoff's timing checks (L4).
 
 Open:
 
 - the top misses clk_sample by 1.147 ns after placement (T2) on the average
   update and combiner depth, and its global route overflows inside the centre
   column; the top has no clock tree, route or GDS yet;
-- the partition misses setup by 0.422 ns on BIST data paths and the slew and
-  capacitance limits on one SRAM's pins (L3);
+- the partition misses the slew and capacitance limits on 10 pins of one
+  SRAM (L4);
 - power, IR drop (both levels and flat), DRC, LVS, gate-level simulation,
   equivalence, clock-domain crossings, the hand-off views, and the project's
   own checks (flat timing, skew across the hierarchy, scan shift, four-state
   simulation, BIST on the final netlist, flat IR) have not run.
 
-Figures below come from commit d1d4792 and the runs named in `runs/`.
+Figures below come from the runs named in `runs/` (the partition's from commit a0cc295, the bench's from d1d4792).
 
 ## Targets against results
 
@@ -56,16 +57,17 @@ Figures below come from commit d1d4792 and the runs named in `runs/`.
 | latency, input port to output port | at most 10 cycles | 6 | bench `workload` |
 | tap read-modify-write | at most 5 cycles | 4 from request, 3 from read (RTL assertion, all runs) | bench |
 | AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 13 wait states seen | bench `slots`, `restart_commits` |
-| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | -0.347 ns placed, -0.422 ns routed | L2, L3 |
-| clk_sample hold, partition | 0 ns | +0.020 ns routed | L3 |
+| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.018 ns routed | L4 |
+| clk_sample hold, partition | 0 ns | +0.045 ns routed (fast corner) | L4 |
+| clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
 | clk_sample setup, top | 0 ns | -1.147 ns placed | T2 |
 | clk_fabric setup, top | 0 ns (10 ns period) | +0.784 ns at global route | T2 |
 | skew in the sample domain | 0.6 ns across the hierarchy | not measured | .. |
 | static IR drop | 24 mV at 1.25 times the power-virus power | not run | .. |
-| partition utilization | 52% | 51.4% routed (465,760 um2 of cells, 2 SRAMs, 1.2676 mm2 core) | L3 |
+| partition utilization | 52% | 51.4% routed (475,073 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L4 |
 | channels between partitions | at most 30 um | 28.32 um | T2 |
 | top outline | about 2.5:1, long side south | 4551.84 x 1721.16 um, 2.64:1 | T2 |
-| partition outline | about 1.5:1 | 931.68 x 1398.60 um, 1.50:1 | L3 |
+| partition outline | about 1.5:1 | core 924.96 x 1391.04 um, 1.50:1 | L4 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
 | cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis | T2 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
@@ -93,7 +95,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place` | partition through detailed placement, `build/imc_lane/5_place.odb` |
-| `make lane-views` | the placed partition's LEF and per-corner Liberty |
+| `make lane-views` | the routed partition's LEF and per-corner Liberty (`lane-views-early` for the placed one) |
 | `make top-place` | top through detailed placement with the partition views |
 | `make top-groute` | top global-route trial |
 | `make lane-route`, `make lane-gds` | partition through detailed route and GDS |
