@@ -100,16 +100,25 @@ module imc_avg_store #(
     logic                     stage2_valid;
     command_t                 stage2_kind;
     logic [7:0]               stage2_state;
-    logic                     stage2_bypass;
+    logic [2:0]               field_bypass [FIELDS];
     logic                     stage2_writes;
 
     // Arithmetic
     logic [15:0]              dither;
     logic [15:0]              dither_next;
-    logic [15:0]              dither_source;
+    logic                     scaled_clk;
+    logic [FIELDS-1:0][11:0]  scaled;
+    logic [FIELDS-1:0][11:0]  scaled_next;
+    logic [FIELDS-1:0]        round_up;
+    logic [FIELDS-1:0]        round_up_next;
     logic                     target_clk;
-    logic [FIELDS-1:0][12:0]  target;
-    logic [FIELDS-1:0][12:0]  target_next;
+    logic [FIELDS-1:0][12:0]  target_shifted;
+    logic [FIELDS-1:0][12:0]  target_shifted_next;
+    logic [FIELDS-1:0][6:0]   target_low;
+    logic [FIELDS-1:0][6:0]   target_low_next;
+    logic [2:0]               scaled_smooth;
+    logic [6:0]               dither_mask;
+    logic [2:0]               average_smooth [FIELDS];
     logic                     read_clk;
     logic [WORD_BITS-1:0]     read_data;
     logic [WORD_BITS-1:0]     current;
@@ -250,7 +259,6 @@ module imc_avg_store #(
             stage2_valid <= 1'b0;
             stage2_kind <= CMD_UPDATE;
             stage2_state <= '0;
-            stage2_bypass <= 1'b0;
         end else begin
             stage0_valid <= issue;
             stage0_kind <= issue_kind;
@@ -262,7 +270,6 @@ module imc_avg_store #(
             stage2_valid <= stage1_valid;
             stage2_kind <= stage1_kind;
             stage2_state <= stage1_state;
-            stage2_bypass <= stage1_bypass;
         end
     end
 
@@ -292,44 +299,79 @@ module imc_avg_store #(
     // Step the dither register, a Galois LFSR
     assign dither_next = {1'b0, dither[15:1]} ^ (dither[0] ? 16'hB400 : 16'h0000);
 
-    // Take the dither of the update two edges ahead, which steps it at X+1
-    assign dither_source = (stage2_valid && stage2_kind == CMD_UPDATE) ? dither_next : dither;
-
-    // Scale the correlation and add the dither, X+1
+    // Scale the correlation by 2^G and saturate, X+1.
+    // The rounding bit of (C * 2^G + 8) >> 4 is kept apart and added at X+2, so no adder sits on the
+    // path from the gain register.
     always_comb begin
         for (int field = 0; field < FIELDS; field++) begin
-            logic signed [23:0] raised;
-            logic signed [19:0] rounded;
-            logic signed [12:0] scaled;
+            logic signed [22:0] raised;
+            logic signed [18:0] floored;
+            raised = 23'(signed'(corr_fields[field])) <<< cfg_gain;
+            floored = raised[22:4];
+            if (floored > 19'sd2047) begin
+                scaled_next[field] = 12'h7FF;
+                round_up_next[field] = 1'b0;
+            end else if (floored < -19'sd2048) begin
+                scaled_next[field] = 12'h800;
+                round_up_next[field] = 1'b0;
+            end else begin
+                scaled_next[field] = 12'(floored);
+                round_up_next[field] = raised[3] && (floored != 19'sd2047);
+            end
+        end
+    end
+
+    imc_clock_gate u_gate_scaled (
+        .clk         (clk),
+        .enable      (stage0_valid && stage0_kind == CMD_UPDATE),
+        .test_enable (scan_en),
+        .gated_clk   (scaled_clk)
+    );
+
+    // Take S with Cs, so that the dither mask and the shift at X+3 use one value
+    always_ff @(posedge scaled_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled <= '0;
+            round_up <= '0;
+            scaled_smooth <= '0;
+            dither_mask <= '0;
+        end else begin
+            scaled <= scaled_next;
+            round_up <= round_up_next;
+            scaled_smooth <= cfg_smooth;
+            dither_mask <= 7'((8'd1 << cfg_smooth) - 8'd1);
+        end
+    end
+
+    // Round and add the dither, T = Cs + r, then split T at bit S, X+2.
+    // The update before this one stepped the dither at X+1, so the register already holds this update's value.
+    always_comb begin
+        for (int field = 0; field < FIELDS; field++) begin
             logic [15:0]        rotated;
             logic [6:0]         offset;
-            raised = 24'(signed'(corr_fields[field])) <<< cfg_gain;
-            rounded = 20'((raised + 24'sd8) >>> 4);
-            if (rounded > 20'sd2047) begin
-                scaled = 13'sd2047;
-            end else if (rounded < -20'sd2048) begin
-                scaled = -13'sd2048;
-            end else begin
-                scaled = 13'(rounded);
-            end
-            rotated = (dither_source >> (field % 16)) | (dither_source << (16 - field % 16));
-            offset = rotated[6:0] & 7'((8'd1 << cfg_smooth) - 8'd1);
-            target_next[field] = scaled + 13'(offset);
+            logic signed [12:0] level;
+            rotated = (dither >> (field % 16)) | (dither << (16 - field % 16));
+            offset = rotated[6:0] & dither_mask;
+            level = 13'(signed'(scaled[field])) + 13'(offset) + 13'(round_up[field]);
+            target_shifted_next[field] = level >>> scaled_smooth;
+            target_low_next[field] = level[6:0] & dither_mask;
         end
     end
 
     imc_clock_gate u_gate_target (
         .clk         (clk),
-        .enable      (stage0_valid && stage0_kind == CMD_UPDATE),
+        .enable      (stage1_valid && stage1_kind == CMD_UPDATE),
         .test_enable (scan_en),
         .gated_clk   (target_clk)
     );
 
     always_ff @(posedge target_clk or negedge rst_n) begin
         if (!rst_n) begin
-            target <= '0;
+            target_shifted <= '0;
+            target_low <= '0;
         end else begin
-            target <= target_next;
+            target_shifted <= target_shifted_next;
+            target_low <= target_low_next;
         end
     end
 
@@ -349,24 +391,72 @@ module imc_avg_store #(
         end
     end
 
-    // Take the result of a command of the same state two edges earlier
-    assign current = stage2_bypass ? write_data : read_data;
+    // Copy S for each field and the bypass select for each third of a field, X+2.
+    // Synthesis must keep the copies: one register would drive 192 multiplexers at the start of X+3.
+    for (genvar field = 0; field < FIELDS; field++) begin : g_field_select
 
-    // New averages, A' = sat12(A + ((Cs + r - A) >> S))
+        (* keep *)
+        always_ff @(posedge target_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                average_smooth[field] <= '0;
+            end else begin
+                average_smooth[field] <= scaled_smooth;
+            end
+        end
+
+        for (genvar part = 0; part < 3; part++) begin : g_part
+
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    field_bypass[field][part] <= 1'b0;
+                end else begin
+                    field_bypass[field][part] <= stage1_bypass;
+                end
+            end
+
+        end
+
+    end
+
+    // Take the result of a command of the same state two edges earlier
+    always_comb begin
+        for (int field = 0; field < FIELDS; field++) begin
+            for (int part = 0; part < 3; part++) begin
+                if (field_bypass[field][part]) begin
+                    current[12*field + 4*part +: 4] = write_data[12*field + 4*part +: 4];
+                end else begin
+                    current[12*field + 4*part +: 4] = read_data[12*field + 4*part +: 4];
+                end
+            end
+        end
+    end
+
+    // New averages, A' = sat12(A + ((T - A) >> S)), X+3.
+    // The shifted difference is taken as (T >> S) + ~(A >> S) + (T mod 2^S >= A mod 2^S), which is exact
+    // and leaves one carry-propagate adder after the bypass select. The low bits are compared for both
+    // candidates of A, so that the compare runs beside the select.
+    // A' lies between A and T, so within [-2048, 2174], and only the upper limit can act.
     always_comb begin
         for (int field = 0; field < FIELDS; field++) begin
             logic signed [11:0] average;
-            logic signed [13:0] difference;
-            logic signed [13:0] step;
-            logic signed [13:0] sum;
+            logic signed [11:0] average_shifted;
+            logic [6:0]         mask;
+            logic               carry_read;
+            logic               carry_bypass;
+            logic               carry;
+            logic [12:0]        sum;
             average = signed'(current[12*field +: 12]);
-            difference = 14'(signed'(target[field])) - 14'(average);
-            step = difference >>> cfg_smooth;
-            sum = 14'(average) + step;
-            if (sum[13:11] == 3'b000 || sum[13:11] == 3'b111) begin
-                updated[field] = 12'(sum);
+            average_shifted = average >>> average_smooth[field];
+            mask = 7'((8'd1 << average_smooth[field]) - 8'd1);
+            carry_read = target_low[field] >= (read_data[12*field +: 7] & mask);
+            carry_bypass = target_low[field] >= (write_data[12*field +: 7] & mask);
+            carry = field_bypass[field][0] ? carry_bypass : carry_read;
+            sum = 13'(average) + target_shifted[field] + ~13'(average_shifted) + 13'(carry);
+            if (sum[12:11] == 2'b01) begin
+                updated[field] = 12'h7FF;
             end else begin
-                updated[field] = sum[13] ? 12'h800 : 12'h7FF;
+                updated[field] = 12'(sum);
             end
         end
     end

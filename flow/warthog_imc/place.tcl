@@ -23,7 +23,9 @@ proc report_clock_slack {stage} {
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# Place without timing weights: the resizer inside timing-driven placement stops with RSZ-2008
+# (wire step options empty) on this netlist, and the repair after placement closes the paths.
+global_placement -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # buffer the ports, then repair slew, capacitance and fanout
