@@ -207,6 +207,7 @@ Findings
        strip from its tracks (302.4 um); the die becomes 4.55 × 1.72 mm.
        The long nets still take 72% of Metal3 and 62% of Metal5 at that
        cut, over the target of 60%, and the column overflows inside.
-     - top global route (run T2)
+     - top global route (run T2); placement meets at -0.275 ns after the
+       average update was re-timed (T3)
      - open
 

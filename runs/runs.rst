@@ -1,10 +1,12 @@
 Runs
-===  ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================
+===  ===  ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================
 run  commit   level     stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  result
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================
 L1   49d4060  imc_lane  placement  -1.957    -525.08   ..         ..        ..   437,309     lane_id mux into first multiplier stage
 L2   fe55aa0  imc_lane  placement  -0.347    -0.69     ..         ..        ..   421,465     within 5% of the period
 L3   85b396f  imc_lane  route      -0.422    ..        +0.020     0         0    465,760     routed clean; BIST data and SRAM pin slew
+L4   a0cc295  imc_lane  route      +0.018    0         +0.045     0         0    475,073     met; SRAM pin slew and load
 T1   ..       top       groute     ..        ..        ..         10,467    ..   ..          plan's column too narrow
 T2   bc9606c  top       groute     -1.147    -45.8     ..         2,750     ..   413,000     widened column; average update depth
+T3   8e9eecc  top       placement  -0.275    -0.449    ..         ..        ..   ..          re-timed average update; within 5%
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

@@ -37,9 +37,9 @@ Closed, with the run that shows it:
 
 Open:
 
-- the top misses clk_sample by 1.147 ns after placement (T2) on the average
-  update and combiner depth, and its global route overflows inside the centre
-  column; the top has no clock tree, route or GDS yet;
+- the top has reached placement only (clk_sample -0.275 ns at the slow
+  corner, T3); its global-route trial overflows inside the centre column and
+  at the SRAM channel mouths (T2), and it has no clock tree, route or GDS yet;
 - the partition misses the slew and capacitance limits on 10 pins of one
   SRAM (L4);
 - power, IR drop (both levels and flat), DRC, LVS, gate-level simulation,
@@ -47,7 +47,7 @@ Open:
   own checks (flat timing, skew across the hierarchy, scan shift, four-state
   simulation, BIST on the final netlist, flat IR) have not run.
 
-Figures below come from the runs named in `runs/` (the partition's from commit a0cc295, the bench's from d1d4792).
+Figures below come from the runs named in `runs/` (the partition's from commit a0cc295, the top's from 8e9eecc, the bench's from d1d4792).
 
 ## Targets against results
 
@@ -60,8 +60,8 @@ Figures below come from the runs named in `runs/` (the partition's from commit a
 | clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.018 ns routed | L4 |
 | clk_sample hold, partition | 0 ns | +0.045 ns routed (fast corner) | L4 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | -1.147 ns placed | T2 |
-| clk_fabric setup, top | 0 ns (10 ns period) | +0.784 ns at global route | T2 |
+| clk_sample setup, top | 0 ns | -0.275 ns placed, ideal clocks | T3 |
+| clk_fabric setup, top | 0 ns (10 ns period) | 0.000 ns placed | T3 |
 | skew in the sample domain | 0.6 ns across the hierarchy | not measured | .. |
 | static IR drop | 24 mV at 1.25 times the power-virus power | not run | .. |
 | partition utilization | 52% | 51.4% routed (475,073 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L4 |
@@ -69,7 +69,7 @@ Figures below come from the runs named in `runs/` (the partition's from commit a
 | top outline | about 2.5:1, long side south | 4551.84 x 1721.16 um, 2.64:1 | T2 |
 | partition outline | about 1.5:1 | core 924.96 x 1391.04 um, 1.50:1 | L4 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
-| cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis | T2 |
+| cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
 
 ## Building and testing
