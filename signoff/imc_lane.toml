@@ -3,11 +3,16 @@ design = "designs/imc_lane.json"
 
 [files]
 synth = "build/imc_lane/orfs/results/ihp-sg13g2/imc_lane/base/1_2_yosys.v"
-odb = "build/imc_lane/8_route.odb"
+odb = "build/imc_lane/9_eco.odb"
 gds = "build/imc_lane/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized from the top, where test_mode selects the reset bypass; the pin stays so that every partition copy has the planned pin list"
 
 # scan ports and enables exist in the RTL; the flow swaps in scan flops and stitches the chains
 [[inserted]]

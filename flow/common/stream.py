@@ -36,12 +36,16 @@ top = layout.cell(arguments.design)
 if top is None:
     sys.exit(f"stream: {arguments.definition} has no cell {arguments.design}")
 
-# Empty the cells that came from the LEFs, so that the kit's layouts fill them
+# Empty the cells that came from the LEFs, so that the layouts fill them. The first layout that holds
+# a cell fills it and later ones are skipped, since a partition's layout repeats the kit's cells.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+merge_options = db.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in arguments.gds:
-    layout.read(path)
+    layout.read(path, merge_options)
     print(f"stream: merged {path}")
 
 # Keep the design's own tree only

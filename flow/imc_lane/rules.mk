@@ -23,7 +23,7 @@ LANE_COMMON := $(LANE_CONFIG) flow/common/open.tcl
 LANE_CONSTRAINTS = $(sort $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))*.sdc))
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gplace lane-place lane-cts lane-groute lane-route \
-	lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane
+	lane-eco lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -32,6 +32,7 @@ lane-place: $(LANE)/5_place.odb
 lane-cts: $(LANE)/6_cts.odb
 lane-groute: $(LANE)/7_groute.odb
 lane-route: $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
+lane-eco: $(LANE)/9_eco.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/9_eco_$(corner).spef)
 lane-gds: $(LANE)/9_final.gds
 lane-views: $(LANE_VIEWS)/imc_lane.lef $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE_VIEWS)/imc_lane_$(corner).lib)
 lane-views-early: $(LANE_EARLY_VIEWS)/imc_lane.lef $(LANE_EARLY_VIEWS)/imc_lane_slow.lib $(LANE_EARLY_VIEWS)/imc_lane_fast.lib
@@ -115,28 +116,43 @@ $(LANE_STAMPS)/final: FORCE | $(LANE)/8_route.odb
 $(LANE)/8_route_%.spef: $(LANE_STAMPS)/final
 	$(call lane_stage,flow/imc_lane/report.tcl,8_final_$*,REPORT_STAGE=8_route REPORT_CORNER=$* REPORT_SPEF=$(abspath $@))
 
-# GDS from the routed DEF and the kit's layouts
+# ECO on the routed database for the last electrical misses, then extraction and timing again
+$(LANE_STAMPS)/eco: FORCE | $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
+	@$(STAMP) $@ $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef) \
+		flow/imc_lane/eco.tcl flow/common/timing.tcl flow/common/area.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE)/9_eco.odb: $(LANE_STAMPS)/eco
+	$(call lane_stage,flow/imc_lane/eco.tcl,9_eco)
+
+$(LANE_STAMPS)/final_eco: FORCE | $(LANE)/9_eco.odb
+	@$(STAMP) $@ $(LANE)/9_eco.odb flow/imc_lane/report.tcl flow/common/timing.tcl flow/common/clocks.tcl \
+		flow/common/area.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+
+$(LANE)/9_eco_%.spef: $(LANE_STAMPS)/final_eco
+	$(call lane_stage,flow/imc_lane/report.tcl,9_final_$*,REPORT_STAGE=9_eco REPORT_CORNER=$* REPORT_SPEF=$(abspath $@))
+
+# GDS from the final DEF and the kit's layouts
 LANE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LANE_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
-$(LANE_STAMPS)/gds: FORCE | $(LANE)/8_route.odb
-	@$(STAMP) $@ $(LANE)/8_route.def flow/common/stream.py -- $(LANE_PICTURE_LEFS) $(LANE_GDS_INPUTS)
+$(LANE_STAMPS)/gds: FORCE | $(LANE)/9_eco.odb
+	@$(STAMP) $@ $(LANE)/9_eco.def flow/common/stream.py -- $(LANE_PICTURE_LEFS) $(LANE_GDS_INPUTS)
 
 $(LANE)/9_final.gds: $(LANE_STAMPS)/gds
-	$(PYTHON_EXE) flow/common/stream.py imc_lane $(LANE)/8_route.def $@ $(PLATFORM_DIR)/sg13g2.map \
+	$(PYTHON_EXE) flow/common/stream.py imc_lane $(LANE)/9_eco.def $@ $(PLATFORM_DIR)/sg13g2.map \
 		--lef $(LANE_PICTURE_LEFS) --gds $(LANE_GDS_INPUTS)
 
-# routed abstract and timing models, one session a corner
-$(LANE_STAMPS)/views: FORCE | $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
-	@$(STAMP) $@ $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef) \
+# final abstract and timing models, one session a corner
+$(LANE_STAMPS)/views: FORCE | $(LANE)/9_eco.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/9_eco_$(corner).spef)
+	@$(STAMP) $@ $(LANE)/9_eco.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/9_eco_$(corner).spef) \
 		flow/imc_lane/views.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
 
 $(LANE_VIEWS)/imc_lane.lef: $(LANE_STAMPS)/views
-	$(call lane_stage,flow/imc_lane/views.tcl,9_views_lef,VIEW=lef VIEW_STAGE=8_route VIEW_DIR=$(abspath $(LANE_VIEWS)))
+	$(call lane_stage,flow/imc_lane/views.tcl,9_views_lef,VIEW=lef VIEW_STAGE=9_eco VIEW_DIR=$(abspath $(LANE_VIEWS)))
 
 $(LANE_VIEWS)/imc_lane_%.lib: $(LANE_STAMPS)/views
-	$(call lane_stage,flow/imc_lane/views.tcl,9_views_$*,VIEW=$* VIEW_STAGE=8_route VIEW_DIR=$(abspath $(LANE_VIEWS)) \
-		VIEW_SPEF=$(abspath $(LANE)/8_route_$*.spef))
+	$(call lane_stage,flow/imc_lane/views.tcl,9_views_$*,VIEW=$* VIEW_STAGE=9_eco VIEW_DIR=$(abspath $(LANE_VIEWS)) \
+		VIEW_SPEF=$(abspath $(LANE)/9_eco_$*.spef))
 
 # early abstract of the placed partition, for the top's first trials
 $(LANE_STAMPS)/views_early: FORCE | $(LANE)/5_place.odb

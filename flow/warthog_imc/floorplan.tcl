@@ -13,6 +13,10 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 }
 remove_buffers
 
+# swap every flop for its scan twin before the grid exists
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+replace_scan_flops $block [$block findNet scan_en]
+
 # count the top's own cells
 set cells 0
 set logic_cells 0

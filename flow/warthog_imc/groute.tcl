@@ -1,10 +1,14 @@
-# Global route trial
+# Top global route, repair and antenna diodes
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
-open_stage $::env(TOP_BUILD)/3_place.odb
+source $::env(COMMON_FLOW_DIR)/timing.tcl
+source $::env(COMMON_FLOW_DIR)/area.tcl
+open_stage $::env(TOP_BUILD)/4_cts.odb
 source $::env(TOP_FLOW_DIR)/plan.tcl
-read_constraints $::env(TOP_SDC)
 set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1}
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
 
 # route with the top's layer settings
 source $::env(TOP_FLOW_DIR)/routing.tcl
@@ -12,48 +16,105 @@ set_routing_layers -signal $signal_layers
 dict for {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set report $::env(TOP_BUILD)/5_1_groute_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $report -guide_file $::env(TOP_BUILD)/5_1_groute.guide
 
-# Count overflow markers by region: the strip, the SRAM channel mouths and the rest.
-set core [$block getCoreArea]
-set strip_top [[[$block findInst u_lane0] getBBox] yMin]
-set mouths {}
-foreach inst [$block getInsts] {
-  if {[string match u_avg_store*u_macro [$inst getName]]} {
-    lappend mouths [[$inst getBBox] yMin]
-  }
-}
-set mouth_y [tcl::mathfunc::min {*}$mouths]
-set column_x0 [[[$block findInst u_lane1] getBBox] xMax]
-set column_x1 [[[$block findInst u_lane2] getBBox] xMin]
-set overflow [dict create strip 0 mouths 0 elsewhere 0]
-if {[file exists $report]} {
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+# The partitions' abstracts carry no antenna values, so a top wire on a partition's input is never checked
+# against the gates behind it, nor a partition's output against the top's gates. Guard both with a diode.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  foreach iterm [[$block findInst $lane] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    set y [database_units [expr {($y0 + $y1) / 2}]]
-    set x [database_units [expr {($x0 + $x1) / 2}]]
-    if {$y < $strip_top} {
-      dict incr overflow strip
-    } elseif {$x > $column_x0 && $x < $column_x1 && abs($y - $mouth_y) < [database_units 60]} {
-      dict incr overflow mouths
+    if {[$iterm isInputSignal]} {
+      set targets [list $iterm]
     } else {
-      dict incr overflow elsewhere
+      set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne [$iterm getInst] ? $load : [continue]}}]
+    }
+    foreach target $targets {
+      set diode [odb::dbInst_create $block $diode_master "lane_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      lassign [$target getAvgXY] found x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
     }
   }
-  close $file
 }
-puts "groute: overflow markers, strip [dict get $overflow strip], SRAM channel mouths [dict get $overflow mouths], elsewhere [dict get $overflow elsewhere]"
+global_connect
+detailed_placement
+puts "groute: $diodes diodes at the partitions' pins and the gates they drive"
 
-# Measure the long nets' share of the strip's horizontal tracks at the cut beside the centre column.
-set cut_x [expr {$column_x0 - [database_units 5]}]
-set strip_bottom [$core yMin]
+# Time the ports against the trees
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+
+# Route a command and return the total overflow of its report
+proc routed_overflow {command} {
+  utl::redirectStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} {
+    error "groute: $message"
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output -> overflow]} {
+    return ""
+  }
+  return $overflow
+}
+
+# Count overflow markers of a congestion report by region: the strip, the SRAM channel mouths and the rest
+proc overflow_by_region {report} {
+  set block [ord::get_db_block]
+  set strip_top [[[$block findInst u_lane0] getBBox] yMin]
+  set mouth_y [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[string match u_avg_store*u_macro [$inst getName]] ? [[$inst getBBox] yMin] : [continue]}}]]
+  set column_x0 [[[$block findInst u_lane1] getBBox] xMax]
+  set column_x1 [[[$block findInst u_lane2] getBBox] xMin]
+  set overflow [dict create strip 0 mouths 0 elsewhere 0]
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+        continue
+      }
+      set y [database_units [expr {($y0 + $y1) / 2}]]
+      set x [database_units [expr {($x0 + $x1) / 2}]]
+      if {$y < $strip_top} {
+        dict incr overflow strip
+      } elseif {$x > $column_x0 && $x < $column_x1 && abs($y - $mouth_y) < [database_units 60]} {
+        dict incr overflow mouths
+      } else {
+        dict incr overflow elsewhere
+      }
+    }
+    close $file
+  }
+  puts "groute: overflow markers, strip [dict get $overflow strip], SRAM channel mouths [dict get $overflow mouths], elsewhere [dict get $overflow elsewhere]"
+}
+
+# Route globally
+set overflow [routed_overflow {global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_groute_congestion_first.rpt}]
+puts "groute: first route, total overflow $overflow"
+overflow_by_region $reports/5_groute_congestion_first.rpt
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  foreach clock {clk_sample clk_fabric} {
+    puts [lindex [clock_summary $clock $corner 0] 0]
+    puts [hold_summary $clock $corner]
+  }
+}
+
+# Measure the long nets' share of the strip's horizontal tracks at the cut beside the centre column
+write_guides $::env(TOP_BUILD)/5_groute_first.guide
+set strip_top [[[$block findInst u_lane0] getBBox] yMin]
+set cut_x [expr {[[[$block findInst u_lane1] getBBox] xMax] - [database_units 5]}]
 set crossing [dict create Metal3 {} Metal5 {}]
-set file [open $::env(TOP_BUILD)/5_1_groute.guide]
+set file [open $::env(TOP_BUILD)/5_groute_first.guide]
 set net ""
 while {[gets $file line] >= 0} {
   set fields [split [string trim $line]]
@@ -67,7 +128,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-set strip_height [microns [expr {$strip_top - $strip_bottom}]]
+set strip_height [microns [expr {$strip_top - [[$block getCoreArea] yMin]}]]
 foreach layer {Metal3 Metal5} {
   set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
   set usable [expr {$strip_height / $pitch * (1.0 - [dict get $routing_adjustment $layer])}]
@@ -76,12 +137,58 @@ foreach layer {Metal3 Metal5} {
     $layer $used $usable [expr {100.0 * $used / $usable}] [expr {100 * $long_net_share}]]
 }
 
-# timing with global-route parasitics at the slow corner
+# Repair slew and capacitance, then setup and hold, on the routed wires
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_gate_cloning -verbose
+remove_rebuffer_chains
 estimate_parasitics -global_routing
-foreach clock {clk_sample clk_fabric} {
-  set path [lindex [find_timing_paths -path_group $clock -corner slow -sort_by_slack] 0]
-  puts [format "groute: %s setup WNS %.3f ns (slow)" $clock [get_property $path slack]]
-}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -sequence unbuffer,sizeup,swap -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
-write_def $::env(TOP_BUILD)/5_1_groute.def
-write_stage $::env(TOP_BUILD)/5_1_groute.odb
+# Route the repaired placement again from the start, since only a whole route reports its congestion
+set overflow [routed_overflow {global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_groute_congestion.rpt}]
+if {$overflow eq ""} {
+  error "groute: the whole route printed no congestion report"
+}
+puts "groute: repaired placement, total overflow $overflow"
+overflow_by_region $reports/5_groute_congestion.rpt
+
+# Repair antennas with a margin on the ratio, since detailed routing lengthens some wires
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas
+set antennas [ant::antenna_violation_count]
+puts "groute: $antennas nets break the antenna rules after repair"
+estimate_parasitics -global_routing
+
+# Report the timing at both corners
+set summary [open $reports/5_groute_timing.txt w]
+foreach corner $::env(CORNERS) {
+  foreach clock {clk_sample clk_fabric} {
+    foreach line [concat [clock_summary $clock $corner 10] [list [hold_summary $clock $corner]]] {
+      puts $line
+      puts $summary $line
+    }
+  }
+}
+puts $summary "groute: total overflow $overflow, $antennas antenna violations"
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/5_groute_paths.txt
+report_utilization "after global route"
+
+# Go on to detailed routing only without overflow and near met timing
+set worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+write_guides $::env(TOP_BUILD)/5_groute.guide
+write_def $::env(TOP_BUILD)/5_groute.def
+if {$overflow > 0 || $worst < -0.15} {
+  write_stage $::env(TOP_BUILD)/5_groute_failed.odb
+  puts [format "groute: FAIL: overflow %d, worst setup slack %.3f ns at slow" $overflow $worst]
+  exit 1
+}
+puts [format "groute: pass: no overflow, worst setup slack %.3f ns at slow" $worst]
+write_stage $::env(TOP_BUILD)/5_groute.odb

@@ -26,6 +26,13 @@ proc report_clock_slack {stage} {
 # Place without timing weights: the resizer inside timing-driven placement stops with RSZ-2008
 # (wire step options empty) on this netlist, and the repair after placement closes the paths.
 global_placement -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# stitch the top's flops into the chains by location, ahead of the partitions
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+source $::env(TOP_FLOW_DIR)/scan_chains.tcl
+set block [ord::get_db_block]
+set lane_lengths [lane_chain_lengths $::env(LANE_NETLIST) 8]
+stitch_top_chains $block 8 $lane_lengths {u_lane0 u_lane1 u_lane2 u_lane3}
 estimate_parasitics -placement
 
 # buffer the ports, then repair slew, capacitance and fanout

@@ -15,6 +15,10 @@ TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_slow.lib
 TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_fast.lib
+TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib
+TOP_LANE_NETLIST ?= $(BUILD)/imc_lane/8_route.v
+TOP_LANE_GDS ?= $(BUILD)/imc_lane/9_final.gds
 TOP_SDC = constraints/warthog_imc/flow.sdc
 TOP_SDC_FILES = $(wildcard constraints/warthog_imc/*.sdc)
 
@@ -28,28 +32,47 @@ TOP_SYNTH_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/warthog_imc/base
 # the top's own stages, in OpenROAD from the project's root
 TOP_OPENROAD = env PROJECT_DIR=$(CURDIR) COMMON_FLOW_DIR=$(CURDIR)/flow/common TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW_DIR) \
   TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNERS="slow fast" \
-  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
+  WIRE_CAP_FACTORS="slow 1.12 fast 0.88 typ 1.0" LANE_NETLIST=$(TOP_LANE_NETLIST) \
   openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
-.PHONY: top-synth top-floorplan top-place top-groute early-top FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds early-top FORCE
 FORCE:
 
-# Stamps are refreshed on every run and change their date only when their inputs' content changes.
+# Stamps are refreshed on every run and change their date only when their inputs' content changes. Synthesis
+# reads the partition as a black box, so only its abstract counts there, and its timing counts from placement on.
 $(TOP_BUILD)/stamps/synth: FORCE $(TOP_LANE_VIEWS)
-	@$(STAMP) $@ $(shell python3 $(TOP_FLOW_DIR)/top_rtl.py .) $(TOP_FLOW_DIR)/top_rtl.py $(TOP_FLOW_DIR)/config.mk $(TOP_LANE_VIEWS) -- $(abspath $(TOP_LANE_VIEWS_DIR)) "$(TOP_ORFS_ARGS)" "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(shell python3 $(TOP_FLOW_DIR)/top_rtl.py .) $(TOP_FLOW_DIR)/top_rtl.py $(TOP_FLOW_DIR)/config.mk \
+	  $(TOP_LANE_VIEWS_DIR)/imc_lane.lef -- "$(TOP_ORFS_ARGS)" "$(TOOL_VERSIONS)"
+TOP_LANE_TIMING = $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS_DIR)/imc_lane_$(corner).lib)
 
 $(TOP_BUILD)/stamps/floorplan: FORCE
 	@$(STAMP) $@ $(addprefix $(TOP_FLOW_DIR)/,plan.tcl routing.tcl floorplan.tcl macros.tcl pins.tcl power.tcl) \
-	  flow/common/open.tcl flow/common/make_tracks.tcl $(TOP_SDC_FILES)
+	  flow/common/open.tcl flow/common/make_tracks.tcl flow/common/scan.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/place: FORCE
-	@$(STAMP) $@ $(TOP_FLOW_DIR)/place.tcl flow/common/open.tcl $(TOP_SDC_FILES)
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl flow/common/scan.tcl flow/common/open.tcl \
+	  $(TOP_LANE_NETLIST) $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/cts: FORCE
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/clocks.tcl flow/common/timing.tcl \
+	  flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/groute: FORCE
-	@$(STAMP) $@ $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/picture.py \
-	  flow/common/open.tcl
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/picture.py \
+	  flow/common/timing.tcl flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/route: FORCE
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/area.tcl flow/common/open.tcl
+
+$(TOP_BUILD)/stamps/final: FORCE
+	@$(STAMP) $@ $(TOP_FLOW_DIR)/report.tcl flow/common/timing.tcl flow/common/clocks.tcl flow/common/open.tcl \
+	  $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib $(TOP_SDC_FILES)
+
+$(TOP_BUILD)/stamps/gds: FORCE
+	@$(STAMP) $@ flow/common/stream.py $(TOP_LANE_GDS) -- $(TOP_PICTURE_LEFS) $(TOP_GDS_INPUTS)
 
 # synthesis with imc_lane and the SRAMs as black boxes
 $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/stamps/synth
@@ -77,15 +100,41 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/place
 
 top-place: $(TOP_BUILD)/3_place.odb
 
-# global route trial for congestion in the strip and at the SRAM channel mouths, with pictures of the grid and the cells
+# clock trees, with the SRAMs hung on register leaves, and repair at both corners
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/cts
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log $(TOP_FLOW_DIR)/cts.tcl
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+# global route with antenna diodes and repair, judged before detailed routing, with pictures of the grid and the cells
 TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_LANE_VIEWS_DIR)/imc_lane.lef
-$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/groute
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_groute.log $(TOP_FLOW_DIR)/groute.tcl
-	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_1_groute.def $(TOP_BUILD)/warthog_imc_grid.png grid $(TOP_PICTURE_LEFS)
-	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_1_groute.def $(TOP_BUILD)/warthog_imc_cells.png cells $(TOP_PICTURE_LEFS)
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/groute
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_groute.log $(TOP_FLOW_DIR)/groute.tcl
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_groute.def $(TOP_BUILD)/warthog_imc_cells.png cells $(TOP_PICTURE_LEFS)
 
-top-groute: $(TOP_BUILD)/5_1_groute.odb
+top-groute: $(TOP_BUILD)/5_groute.odb
+
+# detailed route, fill, and the final database, DEF and netlist
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_groute.odb $(TOP_BUILD)/stamps/route
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW_DIR)/route.tcl
+
+top-route: $(TOP_BUILD)/final.odb
+
+# extraction and final timing, one session a corner
+TOP_FINAL_CORNERS = slow typ fast
+$(TOP_BUILD)/final_%.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/final
+	REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_final_$*.log $(TOP_FLOW_DIR)/report.tcl
+
+top-final: $(foreach corner,$(TOP_FINAL_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
+
+# GDS from the final DEF, the partition's GDS and the kit's layouts
+TOP_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS) $(TOP_BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/common/stream.py warthog_imc $(TOP_BUILD)/final.def $@ $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TOP_PICTURE_LEFS) --gds $(TOP_LANE_GDS) $(TOP_GDS_INPUTS)
+
+top-gds: $(TOP_BUILD)/final.gds
 
 # constraints of every mode on the synthesized netlist, with the partition's views
 early-top: $(TOP_BUILD)/1_synth.odb $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib

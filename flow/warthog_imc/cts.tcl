@@ -1,0 +1,120 @@
+# Top clock trees and timing repair
+
+source $::env(COMMON_FLOW_DIR)/open.tcl
+source $::env(COMMON_FLOW_DIR)/timing.tcl
+source $::env(COMMON_FLOW_DIR)/clocks.tcl
+source $::env(COMMON_FLOW_DIR)/area.tcl
+
+open_stage $::env(TOP_BUILD)/3_place.odb
+read_constraints $::env(TOP_SDC)
+source $::env(TOP_FLOW_DIR)/routing.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1}
+set block [ord::get_db_block]
+set ::env(SRAM_NAME) RM_IHPSG13_1P_256x64_c2_bm_bist
+report_utilization "after placement"
+
+# Take the average SRAMs' clock pins off the tree while it is built. The builder would put them on its
+# macro tree with the partitions, which it clocks early by the partitions' own insertion delay.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# Build both trees, at most 8 sinks a leaf. The partitions' clock pins are macro sinks, and the builder
+# clocks them earlier by the insertion delay that their Liberty views give.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -repair_clock_nets
+
+# Hang each SRAM's clock pins on a register leaf beside it
+foreach sram [lsort -unique [lmap entry $sram_pins {[[lindex $entry 0] getInst] getName}]] {
+  set pins {}
+  set root ""
+  foreach entry $sram_pins {
+    lassign $entry iterm net
+    if {[[$iterm getInst] getName] eq $sram} {
+      lappend pins $iterm
+      set root $net
+    }
+  }
+  hang_on_leaf $pins $root 8
+}
+
+# Hold every net of both trees to the fanout limit
+foreach clock {clk_sample clk_fabric} {
+  set split [split_wide_clock_nets [$block findNet $clock] 8 sg13g2_buf_8]
+  puts "cts: $split buffers split the wide nets of the $clock tree"
+}
+
+# Buffer each clock port where it enters. This comes after the tree, because the builder skips a net that already has a buffer.
+foreach clock {clk_sample clk_fabric} {
+  set port_box [[$block findBTerm $clock] getBBox]
+  set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set port_y [microns [[$block getCoreArea] yMin]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $clock -location [list $port_x [expr {$port_y + 2.0}]] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_trunk
+}
+
+# Legalize the tree
+detailed_placement
+report_utilization "after the trees"
+
+# Time the ports against the built trees
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+foreach corner $::env(CORNERS) {
+  foreach clock {clk_sample clk_fabric} {
+    puts [lindex [clock_summary $clock $corner 0] 0]
+    puts [hold_summary $clock $corner]
+  }
+}
+
+# Buffer the long wires, then repair setup and hold at both corners
+repair_design -max_wire_length 450 -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_gate_cloning -verbose
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint \
+  -sequence unbuffer,sizeup,swap -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the trees and the timing at both corners
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set summary [open $reports/4_cts_timing.txt w]
+foreach corner $::env(CORNERS) {
+  foreach clock {clk_sample clk_fabric} {
+    foreach line [concat [clock_summary $clock $corner 10] [list [hold_summary $clock $corner]]] {
+      puts $line
+      puts $summary $line
+    }
+  }
+  utl::redirectStringBegin
+  report_clock_latency -clocks {clk_sample clk_fabric} -scenes $corner
+  set latency [utl::redirectStringEnd]
+  puts -nonewline $latency
+  puts -nonewline $summary $latency
+}
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/4_cts_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/4_cts_hold_paths.txt
+report_utilization "after repair"
+
+write_stage $::env(TOP_BUILD)/4_cts.odb
