@@ -29,9 +29,13 @@ check() {
 # reference model
 check model_tests python3 model/test_model.py
 
-# lock, design and bench of both levels
-check signoff_lane signoff run signoff/imc_lane.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_lane
-check signoff_top signoff run signoff/warthog_imc.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_top
+# lock, design, bench, coverage and mutants of both levels
+check signoff_lane signoff run signoff/imc_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_lane
+check signoff_top signoff run signoff/warthog_imc.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
+
+# four-state run after reset and the tap read-modify-write bound
+check four_state bash scripts/check_four_state.sh
+check rmw bash scripts/check_rmw.sh
 
 # partition flow through global placement, with its own checks
 check flow_lane make ci-flow NUM_CORES="$jobs"

@@ -178,3 +178,7 @@ early-lane: $(LANE)/4_gplace.odb
 clean-lane:
 	rm -rf $(LANE)/orfs $(LANE)/stamps $(LANE)/*.odb $(LANE)/*.def $(LANE)/*.v $(LANE)/*.spef $(LANE)/*.gds \
 		$(LANE)/*.guide $(LANE_VIEWS) $(LANE_EARLY_VIEWS) $(LANE)/reports
+
+# scan shift simulation through the final netlist's chains
+check-scan-lane: $(LANE)/9_eco.odb
+	bash scripts/scan_shift.sh --out $(BUILD)/checks/scan_lane $(LANE)/9_eco.v

@@ -139,3 +139,8 @@ top-gds: $(TOP_BUILD)/final.gds
 # constraints of every mode on the synthesized netlist, with the partition's views
 early-top: $(TOP_BUILD)/1_synth.odb $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib
 	signoff run signoff/warthog_imc.toml --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS_DIR)
+
+# memory BIST from AHB-Lite on the top's netlist with the final partitions
+TOP_BIST_NETLIST ?= $(TOP_BUILD)/1_synth.v
+check-bist: $(TOP_BIST_NETLIST) $(BUILD)/imc_lane/9_eco.odb
+	bash scripts/bist_netlist.sh --out $(BUILD)/checks/bist $(TOP_BIST_NETLIST) $(BUILD)/imc_lane/9_eco.v
