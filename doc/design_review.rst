@@ -112,7 +112,9 @@ Findings
      - Centre column about 0.55 mm: two SRAMs face each other across 80 um,
        the third faces the logic.
      - top global route with no overflow at the channel mouths
-     - open: 270 overflow markers at the mouths (T2)
+     - open: 270 overflow markers at the mouths and more inside the 80 um
+       channel (T2); SRAM 2 now stands back to back with SRAM 1, giving a
+       307 um channel (T4), global route not repeated yet
    * - R10
      - A 0.25 mm south strip has about 700 usable horizontal tracks for
        about 850 long nets leaving a west column.
@@ -132,14 +134,15 @@ Findings
        pins; 0.8% and 0.8% at the power; a flat run fed at the five taps at
        1.25 times the power must show at most 24 mV.
      - partition IR run with north-end sources; flat IR run
-     - not run yet
+     - open: signoff feeds the partition over all its TopMetal1 pin shapes
+       (0.73 mV, L5); the north-end run and the flat run are not finished
    * - R12
      - An outline sized at 52% from synthesis ends at 57 to 59% after the
        tree and repair.
      - moderate
      - Size the partition for 52% on the routed database.
      - utilization of the routed partition; floorplan check in CI
-     - 48% after placement (L2); routed figure not yet
+     - closed: 51.4% on the routed database (L4, L5)
    * - R13
      - ``rst_sample_n`` falls just before an edge while adaptation writes
        state 0xA5: the SRAM command registers clear asynchronously, each

@@ -490,27 +490,39 @@ The four partitions stand in a row along the north edge, lanes 0 and 1 west
 of a centre column and lanes 2 and 3 east of it, with channels of 30 um at
 most. Lanes 2 and 3 are mirrored so that every lane's control pins face the
 centre. The centre column, about 0.55 mm wide, holds the three average SRAMs,
-rotated with their pin edges vertical (two face each other across an 80 um
-channel and the third faces the logic), the combiner, the AHB-Lite slave, the
+rotated with their pin edges vertical (two face each other across a
+channel and the third faces a logic band), the combiner, the AHB-Lite slave, the
 bridge, the registers and the BIST controller. A south strip about 0.3 mm tall
 holds each lane's capture and output registers under its pins, the broadcast
 spine, and the correlation, update, memory and neighbour buses. The plan's
 estimate made the top about 4.2 × 1.7 mm.
 
-The first netlists changed these proportions. The partition is 931.68 ×
-1398.60 um, and the top's own logic is 22,300 cells (311,819 um2), 1.6 times
-the estimate of 14,000, almost all of it the average store and the combiner in
+The first netlists changed these proportions. The routed partition is
+935.52 × 1406.16 um (1.50:1) at 51.4% utilization of its core, and the top's
+own logic with scan flops is 24,628 cells (392,152 um2), 1.8 times the
+estimate of 14,000, almost all of it the average store and the combiner in
 the centre column. At the planned 0.55 mm the column could not hold that
 logic, which spilled into the strip and pushed the strip's nets across the
 partitions (run T1). The column is therefore sized for its logic at 55%
-density plus 20% for repair, 691.7 um, and the strip for its horizontal
+density plus 20% for repair, 815.5 um, and the strip for its horizontal
 tracks, 302.4 um (472 long nets at 3.21 usable tracks per um need 244.7 um).
-The channels are 28.32 um, so that the lane pitch is 16 TopMetal1 pitches of
-60 um and every channel holds one supply pair. The die is 4551.84 ×
-1721.16 um, 2.64:1. The flow computes these figures from the partition's
-abstract and the synthesized area at every run. The supply taps stand on
-TopMetal2 at x = 455, 1366, 2276, 3186 and 4097 um, at y = 1701.6 um for VDD
-and y = 1671.6 um for VSS.
+The channels are 24.48 um, so that the lane pitch is 16 TopMetal1 pitches of
+60 um and every channel holds one supply pair.
+
+Each average SRAM brings about 220 signal nets out of its pin edge. With
+SRAMs 0 and 1 facing each other across 80 um, the global route overflowed
+inside that channel and at its mouth (run T2), so SRAM 2 now stands back to
+back with SRAM 1, 10 um away so that their grids' halos stay apart, and faces
+a logic band at the column's east side. The width beside the SRAMs is shared
+two to one: a 307.2 um channel between SRAMs 0 and 1 and a 142 um band east
+of SRAM 2.
+
+Final outlines. The partition's outline is 935.52 × 1406.16 um. The top's is
+4675.68 × 1728.72 um (2.70:1, against the planned 2.5:1, because of the
+column's width). The supply taps stand on TopMetal2 at x = 468, 1403, 2338,
+3273 and 4208 um, at y = 1709.1 um for VDD and y = 1679.1 um for VSS. The
+flow computes these figures from the partition's abstract and the synthesized
+area at every run.
 
 South edge pin order, west to east: ``adc_valid``; for lanes 0 and 1 in turn
 ``adc_iL``, ``adc_qL``, ``dec_iL``, ``dec_qL``, most significant bit first;

@@ -18,6 +18,12 @@ name = "imc_lane"
 lef = "$lane_views/imc_lane.lef"
 lib = { slow = "$lane_views/imc_lane_slow.lib", typical = "$lane_views/imc_lane_typ.lib", fast = "$lane_views/imc_lane_fast.lib" }
 
+# lockup latches where a chain passes from clk_fabric to clk_sample flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "scan lockup latch, transparent while clk_fabric is low, so that the clk_sample flop after it takes the bit shifted on the same edge"
+
 # scan ports and enables exist in the RTL; the flow swaps in scan flops and stitches the chains
 [[inserted]]
 hold = { scan_en = 0 }
@@ -90,7 +96,7 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# the five supply taps a rail on TopMetal2 along the north edge (flow/warthog_imc/plan.tcl)
+# the five supply taps a rail on TopMetal2 along the north edge (flow/warthog_imc/power.tcl)
 [power]
-sources.VDD = [["TopMetal2", 455.0, 1701.6], ["TopMetal2", 1366.0, 1701.6], ["TopMetal2", 2276.0, 1701.6], ["TopMetal2", 3186.0, 1701.6], ["TopMetal2", 4097.0, 1701.6]]
-sources.VSS = [["TopMetal2", 455.0, 1671.6], ["TopMetal2", 1366.0, 1671.6], ["TopMetal2", 2276.0, 1671.6], ["TopMetal2", 3186.0, 1671.6], ["TopMetal2", 4097.0, 1671.6]]
+sources.VDD = [["TopMetal2", 468.0, 1709.1], ["TopMetal2", 1403.0, 1709.1], ["TopMetal2", 2338.0, 1709.1], ["TopMetal2", 3273.0, 1709.1], ["TopMetal2", 4208.0, 1709.1]]
+sources.VSS = [["TopMetal2", 468.0, 1679.1], ["TopMetal2", 1403.0, 1679.1], ["TopMetal2", 2338.0, 1679.1], ["TopMetal2", 3273.0, 1679.1], ["TopMetal2", 4208.0, 1679.1]]

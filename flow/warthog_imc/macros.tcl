@@ -62,7 +62,8 @@ proc face_sram {name left bottom side} {
   puts [format "macros: %s at %.2f %.2f %s, pins face %s" $name $left $bottom $orientation $side]
 }
 
-# SRAMs 0 and 1 face each other across their channel, and SRAM 2 stands back to back with SRAM 1, facing the logic band east of it
+# SRAMs 0 and 1 face each other across their channel, and SRAM 2 stands back to back with SRAM 1, facing the logic band east of it.
+# The 10 um between SRAMs 1 and 2 keeps their grids' halos apart, or the grid generator cuts the straps of one.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_depth [microns [$sram_master getHeight]]
 set sram_length [microns [$sram_master getWidth]]
@@ -70,7 +71,7 @@ set sram_bottom [on_grid [expr {$core_top - $sram_length}] 0.42]
 set shared_channel [on_grid [expr {$channel_share * ($column_width - 3 * $sram_depth)}] 0.48]
 face_sram [lindex $srams 0] [on_grid $column_left 0.48] $sram_bottom east
 face_sram [lindex $srams 1] [on_grid [expr {$column_left + $sram_depth + $shared_channel}] 0.48] $sram_bottom west
-face_sram [lindex $srams 2] [on_grid [expr {$column_left + 2 * $sram_depth + $shared_channel}] 0.48] $sram_bottom east
+face_sram [lindex $srams 2] [on_grid [expr {$column_left + 2 * $sram_depth + $shared_channel + 10.0}] 0.48] $sram_bottom east
 puts [format "macros: %.1f um channel between SRAMs 0 and 1, %.1f um band east of SRAM 2" \
   $shared_channel [expr {$column_width - 3 * $sram_depth - $shared_channel}]]
 
@@ -112,6 +113,7 @@ proc clear_channel {x0 x1 y0 y1} {
 }
 
 # Keep the channels beside the partitions free of cells: they carry the channel straps and the scan wires.
+# So is the gap between SRAMs 1 and 2, whose rows the grid generator cannot reach.
 set lane_boxes [lmap lane $lanes {[$block findInst $lane] getBBox}]
 # Go one row below the partitions too, where cut_rows leaves short pieces of row between their halos.
 set channel_bottom [expr {[[lindex $lane_boxes 0] yMin] - [database_units 8.0]}]
@@ -119,7 +121,9 @@ set channel_top [$core yMax]
 set column_x0 [database_units [on_grid $column_left 0.48]]
 set column_x1 [[lindex $lane_boxes 2] xMin]
 set column_x1 [expr {$column_x1 - [database_units $channel_width]}]
+set sram_gap [list [[[$block findInst [lindex $srams 1]] getBBox] xMax] [[[$block findInst [lindex $srams 2]] getBBox] xMin]]
 set channels [list \
+  {*}$sram_gap \
   [[lindex $lane_boxes 0] xMax] [[lindex $lane_boxes 1] xMin] \
   [[lindex $lane_boxes 1] xMax] $column_x0 \
   $column_x1 [[lindex $lane_boxes 2] xMin] \

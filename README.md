@@ -18,36 +18,49 @@ The top's placement is in `doc/images/top_placed.png` (run T2).
 
 ## Status
 
-The design is **not signed off**. No level has had a whole `signoff run`
-yet, and every check that such a run would still fail is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. Every check that the latest whole or
+partial `signoff run` still fails is listed in `signoff/pending` with its
+figure.
+
+RTL freeze is declared at commit 8e9eecc, the last change to `rtl/`. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
 
 Closed, with the run that shows it:
 
 - the specification, the reference model and the RTL of both levels at full
   size; the model shows the image falling by 44 to 53 dB at TAPS 1 to 3
   (`model/convergence.py`);
-- the testbench: 11 runs pass on the RTL as Verilator and Yosys read it and
-  from random starts; mutants are caught 29 of 30 and 18 of 20 at the top and
-  28 of 30 and 17 of 20 in the partition;
-- constraints of the three modes at both levels; the early sign-off run
-  passes on both levels;
-- the partition through routing with no router or antenna violation, setup
-  +0.018 ns and hold +0.045 ns by signoff's timing checks (L4).
+- the testbench: 11 runs pass on the RTL and on the partition's netlists;
+  coverage is 98.4% of lines and 96.5% of branches in the partition and
+  98.5% and 96.7% at the top; mutants are caught 27 of 30 and 14 of 20 in
+  the partition and 29 of 30 and 18 of 20 at the top;
+- the partition's first whole sign-off run (L5): every check passes but the
+  SRAM pins' slew and load, among them DRC, LVS, power (46.1 mW), IR drop
+  (0.06%), gate-level simulation, equivalence and crossings;
+- the project's own checks that have run: scan shift through the partition's
+  eight chains (`scripts/scan_shift.sh`), BIST from AHB-Lite on all 11 SRAMs
+  on the top's synthesized netlist with the final partitions
+  (`scripts/bist_netlist.sh`), the four-state run after reset
+  (`scripts/check_four_state.sh`) and the read-modify-write bound
+  (`scripts/check_rmw.sh`), the last two in CI.
 
 Open:
 
-- the top has reached placement only (clk_sample -0.275 ns at the slow
-  corner, T3); its global-route trial overflows inside the centre column and
-  at the SRAM channel mouths (T2), and it has no clock tree, route or GDS yet;
-- the partition misses the slew and capacitance limits on 10 pins of one
-  SRAM (L4);
-- power, IR drop (both levels and flat), DRC, LVS, gate-level simulation,
-  equivalence, clock-domain crossings, the hand-off views, and the project's
-  own checks (flat timing, skew across the hierarchy, scan shift, four-state
-  simulation, BIST on the final netlist, flat IR) have not run.
+- the top has scan chains and placement only (T4); its clock-tree trial
+  spreads the sample domain over 1.37 ns against the 0.6 ns allowed, and it
+  has no routed database, GDS or whole sign-off run yet;
+- the partition's ECO left 6 A_DIN pins over the slew limit and 3 A_DOUT
+  pins over the load limit of one SRAM (L5);
+- flat timing, skew across the hierarchy, flat IR at 1.25 times the power
+  and the channel-width check are not finished; scan shift and BIST have not
+  run on a final top netlist;
+- an update displaced by state loads waits until a command slot is free (424
+  cycles seen in the bench), so the 5-cycle bound holds only for updates
+  that are not displaced.
 
-Figures below come from the runs named in `runs/` (the partition's from commit a0cc295, the top's from 8e9eecc, the bench's from d1d4792).
+Figures below come from the runs named in `runs/` (the partition's from
+commit e8c391f, the top's from e8c391f, the bench's from d1d4792).
 
 ## Targets against results
 
@@ -55,19 +68,19 @@ Figures below come from the runs named in `runs/` (the partition's from commit a
 |---|---|---|---|
 | throughput | 4 complex samples a cycle | 4.000 | bench `workload` |
 | latency, input port to output port | at most 10 cycles | 6 | bench `workload` |
-| tap read-modify-write | at most 5 cycles | 4 from request, 3 from read (RTL assertion, all runs) | bench |
+| tap read-modify-write | at most 5 cycles | 5 from request, 3 from read, for updates not displaced; 424 when displaced by loads | `scripts/check_rmw.sh` |
 | AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 13 wait states seen | bench `slots`, `restart_commits` |
-| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.018 ns routed | L4 |
-| clk_sample hold, partition | 0 ns | +0.045 ns routed (fast corner) | L4 |
+| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.030 ns routed, signoff | L5 |
+| clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L5 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | -0.275 ns placed, ideal clocks | T3 |
-| clk_fabric setup, top | 0 ns (10 ns period) | 0.000 ns placed | T3 |
-| skew in the sample domain | 0.6 ns across the hierarchy | not measured | .. |
-| static IR drop | 24 mV at 1.25 times the power-virus power | not run | .. |
-| partition utilization | 52% | 51.4% routed (475,073 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L4 |
-| channels between partitions | at most 30 um | 28.32 um | T2 |
-| top outline | about 2.5:1, long side south | 4551.84 x 1721.16 um, 2.64:1 | T2 |
-| partition outline | about 1.5:1 | core 924.96 x 1391.04 um, 1.50:1 | L4 |
+| clk_sample setup, top | 0 ns | -1.229 ns placed with scan (5 endpoints, all from the free test_mode port of the flow constraints) | T4 |
+| clk_fabric setup, top | 0 ns (10 ns period) | 0.000 ns placed | T4 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 1.37 ns in the top's trial tree at slow | T4 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 0.73 mV at 46.1 mW; top and flat not run | L5 |
+| partition utilization | 52% | 51.4% routed (475,168 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L5 |
+| channels between partitions | at most 30 um | 24.48 um | T4 |
+| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T4 |
+| partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
 | cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
@@ -85,7 +98,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's checks, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition flow through
+lock,design,bench,coverage,mutants` on both levels, the four-state run and
+the read-modify-write check, the partition flow through
 placement with its constraint, macro and supply checks, the floorplan and
 scan check, and `signoff run --early` on both levels, and ends with a line
 `N passed, N failed`.
@@ -97,8 +111,9 @@ Other targets:
 | `make lane-place` | partition through detailed placement, `build/imc_lane/5_place.odb` |
 | `make lane-views` | the routed partition's LEF and per-corner Liberty (`lane-views-early` for the placed one) |
 | `make top-place` | top through detailed placement with the partition views |
-| `make top-groute` | top global-route trial |
-| `make lane-route`, `make lane-gds` | partition through detailed route and GDS |
+| `make lane-route`, `make lane-eco`, `make lane-gds` | partition through detailed route, the ECO and GDS |
+| `make top-cts`, `make top-groute`, `make top-route`, `make top-final`, `make top-gds` | top clock trees, global and detailed route, extraction a corner a session, GDS |
+| `make check-scan-lane`, `make check-bist` | scan shift through the partition's chains, BIST on the top's netlist |
 | `bash tests/bench/run.sh` | the bench's runs with Verilator, locally |
 
 `build/` is a link to a folder outside the checkout (for example
