@@ -114,7 +114,8 @@ Findings
      - top global route with no overflow at the channel mouths
      - open: 270 overflow markers at the mouths and more inside the 80 um
        channel (T2); SRAM 2 now stands back to back with SRAM 1, giving a
-       307 um channel (T4), global route not repeated yet
+       307 um channel; the global-route trial then overflows by 125, 7 of
+       them at the mouths and the rest over SRAMs 1 and 2 (T4)
    * - R10
      - A 0.25 mm south strip has about 700 usable horizontal tracks for
        about 850 long nets leaving a west column.
@@ -123,7 +124,8 @@ Findings
        the column in the centre, a strip of about 0.3 mm sized by tracks.
      - top global route with the partition abstracts, no Metal3 or Metal5
        overflow in the strip
-     - open: no overflow in the strip, but 72% of Metal3 (T2)
+     - open: no overflow in the strip, but 62% of Metal3 and 63% of
+       Metal5 against 60% (T4)
    * - R11
      - Over a partition the top has only horizontal TopMetal2, so the
        partition's TopMetal1 carries its current 1.3 mm south, which

@@ -65,6 +65,16 @@ The five failing endpoints start at the ``test_mode`` port, which the flow's
 constraints leave free so that shift paths get hold repair, and end in the
 average store (``staging``, the collars' ``dout_q``). Sign-off's modes hold
 ``test_mode`` at a constant, so these paths are not timed there; the func
-mode's own figure at placement was not measured. A global-route trial of
-this placement was started after this record; no clock tree, route or GDS
-of the top exists yet.
+mode's own figure at placement was not measured. The global-route trial of T2 (flow/warthog_imc/groute.tcl of commit
+774c813, 8 threads) on this placement::
+
+    Total          1734996        558302           32.18%             3 /  1 / 125
+    groute: overflow markers, strip 0, SRAM channel mouths 7, elsewhere 117
+    groute: Metal3 at the cut west of the column, 219 nets on 356 usable tracks (62%, limit 60%)
+    groute: Metal5 at the cut west of the column, 379 nets on 604 usable tracks (63%, limit 60%)
+
+The overflow fell from 2,750 to 125. What is left lies over SRAMs 1 and 2
+(doc/images/top_placed.png), where only Metal5 passes. Without repair and
+with ideal clocks, clk_sample reads -7.216 ns on the global-route
+parasitics, again from the test_mode port, and clk_fabric +0.013 ns. No
+clock tree, route or GDS of the top exists yet.

@@ -14,7 +14,8 @@ software access and memory BIST.
 
 The routed partition (run L4): the two tap SRAMs stand rotated along its west
 and east edges, and the filter and correlator fill the south next to the pins.
-The top's placement is in `doc/images/top_placed.png` (run T2).
+The top's placement with its global-route overflow markers in red is in
+`doc/images/top_placed.png` (run T4).
 
 ## Status
 
