@@ -17,7 +17,7 @@ TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_fast.lib
 TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib
-TOP_LANE_NETLIST ?= $(BUILD)/imc_lane/8_route.v
+TOP_LANE_NETLIST ?= $(BUILD)/imc_lane/9_eco.v
 TOP_LANE_GDS ?= $(BUILD)/imc_lane/9_final.gds
 TOP_SDC = constraints/warthog_imc/flow.sdc
 TOP_SDC_FILES = $(wildcard constraints/warthog_imc/*.sdc)
@@ -144,3 +144,16 @@ early-top: $(TOP_BUILD)/1_synth.odb $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib
 TOP_BIST_NETLIST ?= $(TOP_BUILD)/1_synth.v
 check-bist: $(TOP_BIST_NETLIST) $(BUILD)/imc_lane/9_eco.odb
 	bash scripts/bist_netlist.sh --out $(BUILD)/checks/bist $(TOP_BIST_NETLIST) $(BUILD)/imc_lane/9_eco.v
+
+# flat checks across the hierarchy: timing of every mode, sample-domain skew, IR at 1.25 times the power, layout
+flat-timing:
+	bash scripts/flat_sta.sh timing --jobs 2
+
+sample-skew:
+	bash scripts/flat_sta.sh skew --jobs 2
+
+flat-ir:
+	bash scripts/flat_ir.sh
+
+check-layout:
+	bash scripts/check_layout.sh

@@ -53,9 +53,12 @@ Open:
   has no routed database, GDS or whole sign-off run yet;
 - the partition's ECO left 6 A_DIN pins over the slew limit and 3 A_DOUT
   pins over the load limit of one SRAM (L5);
-- flat timing, skew across the hierarchy, flat IR at 1.25 times the power
-  and the channel-width check are not finished; scan shift and BIST have not
-  run on a final top netlist;
+- flat timing, skew across the hierarchy and flat IR are written
+  (`make flat-timing`, `sample-skew`, `flat-ir`) but have run only on the
+  placed top without a clock tree, SPEF or measured power: timing and skew
+  fail there, and the flat IR reads 6.40 mV against 24 mV with the top's
+  power assumed; `make check-layout` passes (51.41%, channels 24.48 um);
+  scan shift and BIST have not run on a final top netlist;
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
   that are not displaced.
