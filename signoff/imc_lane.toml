@@ -21,6 +21,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
+# the partition is fed where the top's northmost TopMetal2 straps land on its TopMetal1 stripes (R11):
+# VDD stripes at x = 32.76 + 40k um, VSS at 12.76 + 40k um, k = 0 to 22
+[power]
+sources.VDD = [["TopMetal1", 32.76, 1399.16], ["TopMetal1", 72.76, 1399.16], ["TopMetal1", 112.76, 1399.16], ["TopMetal1", 152.76, 1399.16], ["TopMetal1", 192.76, 1399.16], ["TopMetal1", 232.76, 1399.16], ["TopMetal1", 272.76, 1399.16], ["TopMetal1", 312.76, 1399.16], ["TopMetal1", 352.76, 1399.16], ["TopMetal1", 392.76, 1399.16], ["TopMetal1", 432.76, 1399.16], ["TopMetal1", 472.76, 1399.16], ["TopMetal1", 512.76, 1399.16], ["TopMetal1", 552.76, 1399.16], ["TopMetal1", 592.76, 1399.16], ["TopMetal1", 632.76, 1399.16], ["TopMetal1", 672.76, 1399.16], ["TopMetal1", 712.76, 1399.16], ["TopMetal1", 752.76, 1399.16], ["TopMetal1", 792.76, 1399.16], ["TopMetal1", 832.76, 1399.16], ["TopMetal1", 872.76, 1399.16], ["TopMetal1", 912.76, 1399.16]]
+sources.VSS = [["TopMetal1", 12.76, 1369.16], ["TopMetal1", 52.76, 1369.16], ["TopMetal1", 92.76, 1369.16], ["TopMetal1", 132.76, 1369.16], ["TopMetal1", 172.76, 1369.16], ["TopMetal1", 212.76, 1369.16], ["TopMetal1", 252.76, 1369.16], ["TopMetal1", 292.76, 1369.16], ["TopMetal1", 332.76, 1369.16], ["TopMetal1", 372.76, 1369.16], ["TopMetal1", 412.76, 1369.16], ["TopMetal1", 452.76, 1369.16], ["TopMetal1", 492.76, 1369.16], ["TopMetal1", 532.76, 1369.16], ["TopMetal1", 572.76, 1369.16], ["TopMetal1", 612.76, 1369.16], ["TopMetal1", 652.76, 1369.16], ["TopMetal1", 692.76, 1369.16], ["TopMetal1", 732.76, 1369.16], ["TopMetal1", 772.76, 1369.16], ["TopMetal1", 812.76, 1369.16], ["TopMetal1", 852.76, 1369.16], ["TopMetal1", 892.76, 1369.16]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/imc_lane/func.sdc"]

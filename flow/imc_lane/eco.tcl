@@ -24,12 +24,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Buffer the long SRAM data nets, whose slew and load the router's detours push over the SRAM's limits.
-# The tap SRAM drives its read data 0.3 mm to the filter, which no cell near it can help.
+# Buffer the SRAM pins within a quarter of the SRAM's slew and load limits at the slow corner.
+# The tap store's registers sit south of the SRAM, 0.2 to 0.4 mm from pins along its edge, and the router
+# detours these nets to twice that length. A buffer just outside the pin halo takes the long wire off the
+# pin, where repair_design buffers at the far end and leaves the wire on the pin.
+proc pin_side_location {iterm offset} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set side [expr {2 * $x < [$box xMin] + [$box xMax] ? -1 : 1}]
+  return [list [expr {[microns $x] + $side * $offset}] [microns $y]]
+}
+
 remove_fillers
 global_route -start_incremental
+set sram_slew_limit [expr {0.75 * 0.5952}]
+set sram_load_limit [expr {0.75 * 0.064e-12}]
+set pin_offset [expr {$::env(SRAM_PIN_HALO) + 2.0}]
+set pin_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_NAME)" *]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set location [pin_side_location $iterm $pin_offset]
+  if {[$iterm isInputSignal]} {
+    set slew [get_property $pin slew_max]
+    if {$slew > $sram_slew_limit} {
+      puts "eco: buffer [get_full_name $pin] at slew $slew ns"
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -location $location -buffer_name sram_input_buffer
+      incr pin_buffers
+    }
+  } elseif {[$iterm isOutputSignal]} {
+    set load [sta::Net_capacitance [get_nets -of_objects $pin] [sta::cmd_scene] max]
+    if {$load > $sram_load_limit} {
+      puts "eco: buffer [get_full_name $pin] at load [format %.1f [expr {$load * 1e15}]] fF"
+      insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name sram_output_buffer
+      incr pin_buffers
+    }
+  }
+}
+puts "eco: $pin_buffers buffers at SRAM pins"
+
+# Repair what is left, then legalize with every unchanged cell locked, so that only new and resized cells move.
+# The buffered SRAM outputs keep their extracted load in this session, so repair_design still counts them
+# and leaves them, since the SRAM drives them.
 repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Destroy the wires of every net on a new, resized or moved cell
@@ -54,12 +108,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets, then the antennas, and fill again
+# Route the changed nets, then the antennas, and fill again.
+# Rerouted long nets can break the antenna rule again, so repair and route up to three times.
 set route_arguments [list -output_drc $reports/9_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 check_antennas -report_file $reports/9_eco_antennas.txt
 set antennas [ant::antenna_violation_count]
-if {$antennas > 0} {
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route {*}$route_arguments
   check_antennas -report_file $reports/9_eco_antennas.txt

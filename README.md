@@ -36,9 +36,10 @@ Closed, with the run that shows it:
   coverage is 98.4% of lines and 96.5% of branches in the partition and
   98.5% and 96.7% at the top; mutants are caught 27 of 30 and 14 of 20 in
   the partition and 29 of 30 and 18 of 20 at the top;
-- the partition's first whole sign-off run (L5): every check passes but the
-  SRAM pins' slew and load, among them DRC, LVS, power (46.1 mW), IR drop
-  (0.06%), gate-level simulation, equivalence and crossings;
+- the partition `imc_lane` is signed off: its whole sign-off run (L6) ends
+  in SIGNOFF PASS, with DRC, LVS, power (46.1 mW), IR drop (0.27%, fed at
+  the north ends of its TopMetal1 stripes), gate-level simulation,
+  equivalence, crossings and timing of every mode and corner;
 - the project's own checks that have run: scan shift through the partition's
   eight chains (`scripts/scan_shift.sh`), BIST from AHB-Lite on all 11 SRAMs
   on the top's synthesized netlist with the final partitions
@@ -51,8 +52,6 @@ Open:
 - the top has scan chains and placement only (T4); its clock-tree trial
   spreads the sample domain over 1.37 ns against the 0.6 ns allowed, and it
   has no routed database, GDS or whole sign-off run yet;
-- the partition's ECO left 6 A_DIN pins over the slew limit and 3 A_DOUT
-  pins over the load limit of one SRAM (L5);
 - flat timing, skew across the hierarchy and flat IR are written
   (`make flat-timing`, `sample-skew`, `flat-ir`) but have run only on the
   placed top without a clock tree, SPEF or measured power: timing and skew
@@ -74,14 +73,14 @@ commit e8c391f, the top's from e8c391f, the bench's from d1d4792).
 | latency, input port to output port | at most 10 cycles | 6 | bench `workload` |
 | tap read-modify-write | at most 5 cycles | 5 from request, 3 from read, for updates not displaced; 424 when displaced by loads | `scripts/check_rmw.sh` |
 | AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 13 wait states seen | bench `slots`, `restart_commits` |
-| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.030 ns routed, signoff | L5 |
-| clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L5 |
+| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.029 ns routed, signoff | L6 |
+| clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L6 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
 | clk_sample setup, top | 0 ns | -1.229 ns placed with scan (5 endpoints, all from the free test_mode port of the flow constraints) | T4 |
 | clk_fabric setup, top | 0 ns (10 ns period) | 0.000 ns placed | T4 |
 | skew in the sample domain | 0.6 ns across the hierarchy | 1.37 ns in the top's trial tree at slow | T4 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 0.73 mV at 46.1 mW; top and flat not run | L5 |
-| partition utilization | 52% | 51.4% routed (475,168 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L5 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends; top and flat not run | L6 |
+| partition utilization | 52% | 51.4% routed (475,391 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L6 |
 | channels between partitions | at most 30 um | 24.48 um | T4 |
 | top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T4 |
 | partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
