@@ -489,10 +489,10 @@ and ``nb_``, then the control group from about 427 um to the east end.
 The four partitions stand in a row along the north edge, lanes 0 and 1 west
 of a centre column and lanes 2 and 3 east of it, with channels of 30 um at
 most. Lanes 2 and 3 are mirrored so that every lane's control pins face the
-centre. The centre column, about 0.55 mm wide, holds the three average SRAMs,
-rotated with their pin edges vertical (two face each other across a
-channel and the third faces a logic band), the combiner, the AHB-Lite slave, the
-bridge, the registers and the BIST controller. A south strip about 0.3 mm tall
+centre. The centre column, about 0.55 mm wide, holds the three average SRAMs
+with their pin edges facing its middle (two upright at its sides, one across
+its north end), the combiner, the AHB-Lite slave, the bridge, the registers
+and the BIST controller. A south strip about 0.3 mm tall
 holds each lane's capture and output registers under its pins, the broadcast
 spine, and the correlation, update, memory and neighbour buses. The plan's
 estimate made the top about 4.2 × 1.7 mm.
@@ -511,11 +511,16 @@ The channels are 24.48 um, so that the lane pitch is 16 TopMetal1 pitches of
 
 Each average SRAM brings about 220 signal nets out of its pin edge. With
 SRAMs 0 and 1 facing each other across 80 um, the global route overflowed
-inside that channel and at its mouth (run T2), so SRAM 2 now stands back to
-back with SRAM 1, 10 um away so that their grids' halos stay apart, and faces
-a logic band at the column's east side. The width beside the SRAMs is shared
-two to one: a 307.2 um channel between SRAMs 0 and 1 and a 142 um band east
-of SRAM 2.
+inside that channel and at its mouth (run T2). With SRAM 2 back to back with
+SRAM 1 and facing a band at the column's east side, the band was a pocket
+open only to the south: an SRAM blocks Metal1 to Metal4, and its grid's via
+stacks cut Metal5, so nets from the band to the rest of the column crossed
+the SRAMs and the global route overflowed there (run T5). SRAMs 0 and 1 now
+stand upright at the column's west and east sides, facing each other across
+578 um, and SRAM 2 lies across the column's north end, facing south over a
+40.4 um pin channel; its Metal4 supply pins run upright there, so its grid
+crosses them with Metal5 pairs under TopMetal1. Every pin edge faces the open
+middle of the column, which reaches the strip.
 
 Final outlines. The partition's outline is 935.52 × 1406.16 um. The top's is
 4675.68 × 1728.72 um (2.70:1, against the planned 2.5:1, because of the

@@ -1,6 +1,9 @@
 include = "signoff/warthog_imc.limits.toml"
 design = "design.json"
 
+# the top reads four routed partitions flat: give every tool four times its time
+patience = 4
+
 # the partition's views: routed by default, the placed ones for an early run
 [vars]
 lane_views = "build/imc_lane/views"
@@ -16,6 +19,7 @@ gds = "build/warthog_imc/final.gds"
 [[macro]]
 name = "imc_lane"
 lef = "$lane_views/imc_lane.lef"
+gds = "build/imc_lane/9_final.gds"
 lib = { slow = "$lane_views/imc_lane_slow.lib", typical = "$lane_views/imc_lane_typ.lib", fast = "$lane_views/imc_lane_fast.lib" }
 
 # lockup latches where a chain passes from clk_fabric to clk_sample flops

@@ -48,32 +48,38 @@ foreach lane $lanes left $lane_left orientation {R0 R0 MY MY} {
   puts [format "macros: %s at %.2f %.2f %s" $lane [on_grid $left 0.48] $lane_bottom $orientation]
 }
 
-# Face a rotated SRAM's pin edge east or west: R90 turns the bottom pin edge east, R270 west.
+# Place an SRAM so that its pin edge faces the given side: R0 keeps the bottom pin edge south, R90 turns it east, R270 west.
 proc face_sram {name left bottom side} {
-  set orientation [expr {$side eq "east" ? "R90" : "R270"}]
+  set orientation [dict get {south R0 east R90 west R270} $side]
   place_macro -macro_name $name -location [list $left $bottom] -orientation $orientation -exact
   set inst [[ord::get_db_block] findInst $name]
   set box [$inst getBBox]
-  set pin [[[$inst findITerm A_DOUT[0]] getBBox] xCenter]
-  set found [expr {abs($pin - [$box xMax]) < abs($pin - [$box xMin]) ? "east" : "west"}]
+  set pin [[$inst findITerm A_DOUT[0]] getBBox]
+  set distances [dict create \
+    west [expr {abs([$pin xCenter] - [$box xMin])}] east [expr {abs([$pin xCenter] - [$box xMax])}] \
+    south [expr {abs([$pin yCenter] - [$box yMin])}] north [expr {abs([$pin yCenter] - [$box yMax])}]]
+  set found [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
   if {$found ne $side} {
     error "macros: $name faces $found, not $side"
   }
   puts [format "macros: %s at %.2f %.2f %s, pins face %s" $name $left $bottom $orientation $side]
 }
 
-# SRAMs 0 and 1 face each other across their channel, and SRAM 2 stands back to back with SRAM 1, facing the logic band east of it.
-# The 10 um between SRAMs 1 and 2 keeps their grids' halos apart, or the grid generator cuts the straps of one.
+# SRAMs 0 and 1 stand upright at the column's west and east sides, facing each other across the column, and
+# SRAM 2 lies across the column's north end, facing south over a pin channel. Every pin edge then faces the
+# open middle of the column. An SRAM is a wall to the router, its Metal1 to Metal4 blocked and Metal5 cut
+# by the grid's via stacks, so no SRAM may stand with its pins behind another.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_depth [microns [$sram_master getHeight]]
 set sram_length [microns [$sram_master getWidth]]
-set sram_bottom [on_grid [expr {$core_top - $sram_length}] 0.42]
-set shared_channel [on_grid [expr {$channel_share * ($column_width - 3 * $sram_depth)}] 0.48]
+set top_sram_bottom [on_grid [expr {$core_top - $sram_depth}] 0.42]
+set sram_bottom [on_grid [expr {$top_sram_bottom - $sram_pin_channel - $sram_length}] 0.42]
+set column_right [expr {$column_left + $column_width}]
 face_sram [lindex $srams 0] [on_grid $column_left 0.48] $sram_bottom east
-face_sram [lindex $srams 1] [on_grid [expr {$column_left + $sram_depth + $shared_channel}] 0.48] $sram_bottom west
-face_sram [lindex $srams 2] [on_grid [expr {$column_left + 2 * $sram_depth + $shared_channel + 10.0}] 0.48] $sram_bottom east
-puts [format "macros: %.1f um channel between SRAMs 0 and 1, %.1f um band east of SRAM 2" \
-  $shared_channel [expr {$column_width - 3 * $sram_depth - $shared_channel}]]
+face_sram [lindex $srams 1] [on_grid [expr {$column_right - $sram_depth}] 0.48] $sram_bottom west
+face_sram [lindex $srams 2] [on_grid $column_left 0.48] $top_sram_bottom south
+puts [format "macros: %.1f um between SRAMs 0 and 1, %.1f um pin channel under SRAM 2" \
+  [expr {$column_width - 2 * $sram_depth}] [expr {$top_sram_bottom - $sram_bottom - $sram_length}]]
 
 foreach name [concat $lanes $srams] {
   [$block findInst $name] setPlacementStatus FIRM
@@ -113,7 +119,6 @@ proc clear_channel {x0 x1 y0 y1} {
 }
 
 # Keep the channels beside the partitions free of cells: they carry the channel straps and the scan wires.
-# So is the gap between SRAMs 1 and 2, whose rows the grid generator cannot reach.
 set lane_boxes [lmap lane $lanes {[$block findInst $lane] getBBox}]
 # Go one row below the partitions too, where cut_rows leaves short pieces of row between their halos.
 set channel_bottom [expr {[[lindex $lane_boxes 0] yMin] - [database_units 8.0]}]
@@ -121,9 +126,7 @@ set channel_top [$core yMax]
 set column_x0 [database_units [on_grid $column_left 0.48]]
 set column_x1 [[lindex $lane_boxes 2] xMin]
 set column_x1 [expr {$column_x1 - [database_units $channel_width]}]
-set sram_gap [list [[[$block findInst [lindex $srams 1]] getBBox] xMax] [[[$block findInst [lindex $srams 2]] getBBox] xMin]]
 set channels [list \
-  {*}$sram_gap \
   [[lindex $lane_boxes 0] xMax] [[lindex $lane_boxes 1] xMin] \
   [[lindex $lane_boxes 1] xMax] $column_x0 \
   $column_x1 [[lindex $lane_boxes 2] xMin] \

@@ -18,15 +18,14 @@ if {$channel_width < 20.0} {
   error "plan: a $channel_width um channel beside a $lane_width um partition is too narrow for a TopMetal1 pair"
 }
 
-# Centre column: three rotated SRAMs (118.78 um each), the channel between the facing pair, and the logic band
-# in front of the third, at the column's east side. Each SRAM brings about 220 signal nets out of its pin edge,
-# so the width left beside the SRAMs is shared two to one between the channel and the band. The floorplan sizes
-# the column for all logic but that of the strip's units, and later stages read it back from the outline.
-# Synthesis names only registers after their unit, and the strip's units are mostly registers.
+# Centre column: its width holds three upright SRAMs (118.78 um each) and an 80 um channel at least, and the
+# floorplan sizes it for all logic but that of the strip's units; later stages read it back from the outline.
+# Synthesis names only registers after their unit, and the strip's units are mostly registers. The SRAMs then
+# stand two upright at the column's sides and one across its north end over a pin channel of its own.
 set strip_units {u_adc_capture u_reassembly u_tune u_reset_sync}
 set column_density 0.55
 set sram_channel 80.0
-set channel_share 0.67
+set sram_pin_channel 40.0
 set core [[ord::get_db_block] getCoreArea]
 if {[$core dx] > 0} {
   set column_width [expr {[microns [$core dx]] - 4 * $lane_step}]

@@ -42,18 +42,33 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -macro -name lanes -cells imc_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# Rotated SRAMs: their supply pins run across on Metal4, VDD! in the 38.8 um beside the pin edge and VDDARRAY! in
-# the far 73.3 um. Give each SRAM two TopMetal1 pairs, so that a VDD strap crosses each band, and stack vias down to Metal4.
+# SRAMs: their supply pins run on Metal4 across the macro's depth, VDD! in the 38.8 um beside the pin edge and
+# VDDARRAY! in the far 73.3 um. An upright SRAM gets two TopMetal1 pairs, so that a VDD strap crosses each band,
+# with via stacks down to Metal4. The SRAM lying across the column has its Metal4 pins upright, along TopMetal1,
+# so Metal5 pairs cross them first and TopMetal1 pairs cross the Metal5.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
     continue
   }
   set name [$inst getName]
-  set pin_side [expr {[$inst getOrient] eq "R90" ? "east" : "west"}]
   define_pdn_grid -macro -name $name -instances [list $name] -halo {4 4 4 4} -grid_over_boundary
-  add_pdn_stripe -grid $name -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 80.0 \
-    -offset [expr {$pin_side eq "east" ? 5.0 : 10.0}] -number_of_straps 2 -starts_with POWER
-  add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+  switch [$inst getOrient] {
+    R0 {
+      add_pdn_stripe -grid $name -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.0 -starts_with POWER
+      add_pdn_stripe -grid $name -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 80.0 -offset 10.0 -starts_with POWER
+      add_pdn_connect -grid $name -layers {Metal4 Metal5}
+      add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+    }
+    R90 - R270 {
+      set pin_side [expr {[$inst getOrient] eq "R90" ? "east" : "west"}]
+      add_pdn_stripe -grid $name -layer TopMetal1 -width 8.0 -spacing 4.0 -pitch 80.0 \
+        -offset [expr {$pin_side eq "east" ? 5.0 : 10.0}] -number_of_straps 2 -starts_with POWER
+      add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+    }
+    default {
+      error "power: no grid for $name in [$inst getOrient]"
+    }
+  }
   add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
 }
 
