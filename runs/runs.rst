@@ -11,5 +11,6 @@ T2   bc9606c  top       groute     -1.147    -45.8     ..         2,750     ..  
 T3   8e9eecc  top       placement  -0.275    -0.449    ..         ..        ..   ..          re-timed average update; within 5%
 L5   e8c391f  imc_lane  ECO        +0.030    0         +0.038     0         0    475,168     whole sign-off run; SRAM pins still open
 T4   e8c391f  top       groute     -1.229    -3.4      ..         125       ..   ..          scan chains; SRAMs back to back; tree trial 1.37 ns
-L6   ..       imc_lane  ECO        +0.029    0         +0.038     0         0    475,391     SRAM pins buffered; SIGNOFF PASS
+L6   68b9492  imc_lane  ECO        +0.029    0         +0.038     0         0    475,391     SRAM pins buffered; SIGNOFF PASS
+T5   ..       top       ECO        -0.376    -0.642    +0.047     0         ..   ..          SRAMs facing the middle; tree balanced; routed
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

@@ -166,6 +166,11 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts "flat: drivers without parasitics: $unannotated_lane inside the partitions, $unannotated_top at the top; $partial_total partially annotated"
+set partial_drivers [lrange [lmap line [lrange [split $annotation "\n"] [lsearch -glob [split $annotation "\n"] "Found * partially unannotated drivers."] end] {
+  expr {[regexp {^ (\S+)$} $line -> driver] ? $driver : [continue]}}] 0 9]
+if {[llength $partial_drivers] > 0} {
+  puts "flat: partially annotated, first [llength $partial_drivers]: [join $partial_drivers {, }]"
+}
 if {$unannotated_lane > 0} {
   error "$unannotated_lane drivers inside the partitions have no parasitics: the SPEF does not match the netlist"
 }

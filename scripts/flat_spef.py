@@ -126,8 +126,10 @@ def main():
         target = {}
         for number, net in enumerate(lane_nets):
             name = net["name"]
-            if name in lane_port_set and (lane, name) in net_on_pin:
-                target[name] = (net_on_pin[(lane, name)], 1000000 * (index + 1) + 1000 * number)
+            # A port's net may carry another name, such as a buffer's output net: find it by its *P entry
+            ports = [entry[1] for entry in net["conn"] if entry[0] == "*P" and (lane, entry[1]) in net_on_pin]
+            if ports:
+                target[name] = (net_on_pin[(lane, ports[0])], 1000000 * (index + 1) + 1000 * number)
             else:
                 target[name] = (f"{lane}/{name}", None)
 

@@ -28,12 +28,41 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "scan lockup latch, transparent while clk_fabric is low, so that the clk_sample flop after it takes the bit shifted on the same edge"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes a transfer on HTRANS[1] alone: NONSEQ and SEQ start one, IDLE and BUSY do not, and a BUSY beat needs no response other than IDLE's"
+
 # scan ports and enables exist in the RTL; the flow swaps in scan flops and stitches the chains
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# clock-domain crossings of the AHB-Lite bridge and the sample reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request_q", "u_cdc_bridge.ack_q", "u_cdc_bridge.ready_q"]
+reason = "request, acknowledge and sample-side ready of the bridge's four-phase handshake, each through a two-stage imc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+reason = "the sample reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.payload_addr", "u_cdc_bridge.payload_write", "u_cdc_bridge.payload_wdata", "u_cdc_bridge.payload_size_ok"]
+to = ["u_cdc_bridge.sample_addr", "u_cdc_bridge.sample_write", "u_cdc_bridge.sample_wdata", "u_cdc_bridge.sample_size_ok"]
+reason = "the payload is held from the request's rise until the acknowledge returns, and the sample side takes it only when the synchronized request is seen in its idle state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.fabric_error", "u_cdc_bridge.fabric_rdata"]
+to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.state"]
+reason = "the response is written before the acknowledge rises and held until the next request, and the slave reads it only once the synchronized acknowledge completes the transfer"
 
 [[mode]]
 name = "func"

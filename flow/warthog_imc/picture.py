@@ -26,6 +26,9 @@ view.set_config("text-visible", "false")
 # Show the macros with either the supply grid or the placed cells, each layer in its own colour.
 if content == "grid":
     colours = {"Metal4.OBS": 0x909090, "TopMetal1 ": 0x2060c0, "TopMetal2 ": 0xd08020}
+elif content == "wires":
+    colours = {"Metal4.OBS": 0x909090, "Metal2 ": 0x3070d0, "Metal3 ": 0x30a050, "Metal4 ": 0xd09020,
+               "Metal5 ": 0xc03030}
 else:
     colours = {"Metal4.OBS": 0x909090, "OUTLINE": 0x20a040}
 layers = view.begin_layers()

@@ -43,8 +43,8 @@ global_connect
 report_utilization "after routing"
 
 # Write the database before any extraction, which drops the router's patches
-write_stage $::env(TOP_BUILD)/final.odb
-write_def $::env(TOP_BUILD)/final.def
+write_stage $::env(TOP_BUILD)/6_route.odb
+write_def $::env(TOP_BUILD)/6_route.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -53,5 +53,5 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(TOP_BUILD)/final.v
-puts "route: wrote $::env(TOP_BUILD)/final.def and $::env(TOP_BUILD)/final.v"
+write_verilog -remove_cells $physical $::env(TOP_BUILD)/6_route.v
+puts "route: wrote $::env(TOP_BUILD)/6_route.def and $::env(TOP_BUILD)/6_route.v"

@@ -38,7 +38,7 @@ TOP_OPENROAD = env PROJECT_DIR=$(CURDIR) COMMON_FLOW_DIR=$(CURDIR)/flow/common T
 STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds early-top check-bist check-scan-top \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds early-top check-bist check-scan-top \
   flat-timing sample-skew flat-ir check-layout FORCE
 FORCE:
 
@@ -67,6 +67,10 @@ $(TOP_BUILD)/stamps/groute: FORCE
 
 $(TOP_BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/area.tcl flow/common/open.tcl
+
+$(TOP_BUILD)/stamps/eco: FORCE
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
+	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/final: FORCE
 	@$(STAMP) $@ $(TOP_FLOW_DIR)/report.tcl flow/common/timing.tcl flow/common/clocks.tcl flow/common/open.tcl \
@@ -119,16 +123,26 @@ $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/groute
 
 top-groute: $(TOP_BUILD)/5_groute.odb
 
-# detailed route, fill, and the final database, DEF and netlist
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_groute.odb $(TOP_BUILD)/stamps/route
+# detailed route and fill
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_groute.odb $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route.log $(TOP_FLOW_DIR)/route.tcl
 
-top-route: $(TOP_BUILD)/final.odb
+top-route: $(TOP_BUILD)/6_route.odb
+
+# extraction and timing of the routed database, one session a corner
+$(TOP_BUILD)/6_route_%.spef: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/stamps/final
+	REPORT_STAGE=6_route REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route_$*.log $(TOP_FLOW_DIR)/report.tcl
+
+# ECO on the routed database: slew, setup and hold, then the final database, DEF and netlist
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_BUILD)/stamps/eco
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco.log $(TOP_FLOW_DIR)/eco.tcl
+
+top-eco: $(TOP_BUILD)/final.odb
 
 # extraction and final timing, one session a corner
 TOP_FINAL_CORNERS = slow typ fast
 $(TOP_BUILD)/final_%.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/final
-	REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_final_$*.log $(TOP_FLOW_DIR)/report.tcl
+	REPORT_STAGE=final REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final_$*.log $(TOP_FLOW_DIR)/report.tcl
 
 top-final: $(foreach corner,$(TOP_FINAL_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 

@@ -10,12 +10,13 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed imc_lane partition, run L4](doc/images/lane_routed.png)
+![routed warthog_imc top, run T5](doc/images/top_routed.png)
 
-The routed partition (run L4): the two tap SRAMs stand rotated along its west
-and east edges, and the filter and correlator fill the south next to the pins.
-The top's placement with its global-route overflow markers in red is in
-`doc/images/top_placed.png` (run T4).
+The routed top (run T5): four partitions in a row along the north edge, the
+centre column between lanes 1 and 2 with its three average SRAMs facing the
+column's middle, and the south strip; Metal5 in red, Metal4 in orange, Metal3
+in green, Metal2 in blue. The routed partition is in
+`doc/images/lane_routed.png` (run L4).
 
 ## Status
 
@@ -32,7 +33,7 @@ Closed, with the run that shows it:
 - the specification, the reference model and the RTL of both levels at full
   size; the model shows the image falling by 44 to 53 dB at TAPS 1 to 3
   (`model/convergence.py`);
-- the testbench: 11 runs pass on the RTL and on the partition's netlists;
+- the testbench: the runs pass on the RTL and on both levels' netlists;
   coverage is 98.4% of lines and 96.5% of branches in the partition and
   98.5% and 96.7% at the top; mutants are caught 27 of 30 and 14 of 20 in
   the partition and 29 of 30 and 18 of 20 at the top;
@@ -40,30 +41,41 @@ Closed, with the run that shows it:
   in SIGNOFF PASS, with DRC, LVS, power (46.1 mW), IR drop (0.27%, fed at
   the north ends of its TopMetal1 stripes), gate-level simulation,
   equivalence, crossings and timing of every mode and corner;
-- the project's own checks that have run: scan shift through the partition's
-  eight chains (`scripts/scan_shift.sh`), BIST from AHB-Lite on all 11 SRAMs
-  on the top's synthesized netlist with the final partitions
-  (`scripts/bist_netlist.sh`), the four-state run after reset
-  (`scripts/check_four_state.sh`) and the read-modify-write bound
-  (`scripts/check_rmw.sh`), the last two in CI.
+- the top `warthog_imc` is placed, clock-tree built, routed without router
+  or antenna violations, repaired by a routed ECO and streamed to GDS (T5);
+  its whole sign-off run passes structure, crossings, placement, grid,
+  routing, antenna, power, LVS, gate-level simulation, corners, macros and
+  the constraint checks;
+- the project's own checks on the final netlists: scan shift through the
+  top's eight chains of 1,900 flops (`make check-scan-top`), BIST from
+  AHB-Lite on all 11 SRAMs (`make check-bist`), flat IR at 1.25 times the
+  measured power (10.87 mV against 24 mV, `make flat-ir`), the four-state run
+  after reset (`scripts/check_four_state.sh`), the read-modify-write bound
+  for updates not displaced (`scripts/check_rmw.sh`), and the layout check
+  (51.41%, channels 24.48 um, `make check-layout`).
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- the top has scan chains and placement only (T4); its clock-tree trial
-  spreads the sample domain over 1.37 ns against the 0.6 ns allowed, and it
-  has no routed database, GDS or whole sign-off run yet;
-- flat timing, skew across the hierarchy and flat IR are written
-  (`make flat-timing`, `sample-skew`, `flat-ir`) but have run only on the
-  placed top without a clock tree, SPEF or measured power: timing and skew
-  fail there, and the flat IR reads 6.40 mV against 24 mV with the top's
-  power assumed; `make check-layout` passes (51.41%, channels 24.48 um);
-  scan shift and BIST have not run on a final top netlist;
+- top setup: -0.376 ns at slow in func and bist, 4 endpoints from the gain
+  registers into the average store's scaling (T5);
+- top hold in the shift mode: -2.190 ns at slow, 49 endpoints of the AHB-Lite
+  bridge from clk_fabric into clk_sample, which the flow repairs as
+  asynchronous and the shift mode times together;
+- one clock pin at 235.7 ps against 150, and 5 pins over the slew limit at
+  slow;
+- sample-domain skew across the hierarchy: 1.006 ns at slow against 0.6 ns
+  (0.450 ns at fast passes), lane 3's clock early;
+- the `rtl` check's register matching against the RTL (the bench passes on
+  the same netlist and `equiv` proves it against the synthesized netlist),
+  and `equiv` on the partitions' rewired scan_in pins (a `tool:` row);
+- top DRC, as the whole run reports it;
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
   that are not displaced.
 
 Figures below come from the runs named in `runs/` (the partition's from
-commit e8c391f, the top's from e8c391f, the bench's from d1d4792).
+commit 68b9492, the top's from the commit that adds run T5, the bench's from
+d1d4792).
 
 ## Targets against results
 
@@ -76,13 +88,14 @@ commit e8c391f, the top's from e8c391f, the bench's from d1d4792).
 | clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.029 ns routed, signoff | L6 |
 | clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L6 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | -1.229 ns placed with scan (5 endpoints, all from the free test_mode port of the flow constraints) | T4 |
-| clk_fabric setup, top | 0 ns (10 ns period) | 0.000 ns placed | T4 |
-| skew in the sample domain | 0.6 ns across the hierarchy | 1.37 ns in the top's trial tree at slow | T4 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends; top and flat not run | L6 |
+| clk_sample setup, top | 0 ns | -0.376 ns routed after the ECO, signoff, 4 endpoints | T5 |
+| clk_fabric setup, top | 0 ns (10 ns period) | +0.467 ns routed, own extraction | T5 |
+| clk_sample hold, top | 0 ns | +0.047 ns at fast, +0.126 ns at slow in func; shift -2.190 ns | T5 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 1.006 ns at slow, 0.450 ns at fast, flat on the routed top | T5 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L6); flat 10.87 mV at 1.25 times the measured power | L6, T5 |
 | partition utilization | 52% | 51.4% routed (475,391 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L6 |
-| channels between partitions | at most 30 um | 24.48 um | T4 |
-| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T4 |
+| channels between partitions | at most 30 um | 24.48 um | T5 |
+| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T5 |
 | partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
 | cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
@@ -115,8 +128,9 @@ Other targets:
 | `make lane-views` | the routed partition's LEF and per-corner Liberty (`lane-views-early` for the placed one) |
 | `make top-place` | top through detailed placement with the partition views |
 | `make lane-route`, `make lane-eco`, `make lane-gds` | partition through detailed route, the ECO and GDS |
-| `make top-cts`, `make top-groute`, `make top-route`, `make top-final`, `make top-gds` | top clock trees, global and detailed route, extraction a corner a session, GDS |
-| `make check-scan-lane`, `make check-bist` | scan shift through the partition's chains, BIST on the top's netlist |
+| `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top clock trees, global and detailed route, the routed ECO, extraction a corner a session, GDS |
+| `make check-scan-lane`, `make check-scan-top`, `make check-bist` | scan shift through the partition's and the top's chains, BIST on the top's final netlist |
+| `make flat-timing`, `make sample-skew`, `make flat-ir`, `make check-layout` | flat timing of every mode, sample-domain skew across the hierarchy, flat IR at 1.25 times the power, utilization and channels |
 | `bash tests/bench/run.sh` | the bench's runs with Verilator, locally |
 
 `build/` is a link to a folder outside the checkout (for example
