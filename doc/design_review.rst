@@ -112,10 +112,12 @@ Findings
      - Centre column about 0.55 mm: two SRAMs face each other across 80 um,
        the third faces the logic.
      - top global route with no overflow at the channel mouths
-     - open: 270 overflow markers at the mouths and more inside the 80 um
-       channel (T2); SRAM 2 now stands back to back with SRAM 1, giving a
-       307 um channel; the global-route trial then overflows by 125, 7 of
-       them at the mouths and the rest over SRAMs 1 and 2 (T4)
+     - closed: 270 overflow markers at the mouths and more inside the 80 um
+       channel (T2); with SRAM 2 back to back with SRAM 1 the route
+       overflowed over SRAMs 1 and 2 (T4, and 155 in T5's first routes);
+       SRAMs 0 and 1 now stand at the column's sides facing each other
+       across 578 um and SRAM 2 across its north end, and the global route
+       ends with no overflow (T5)
    * - R10
      - A 0.25 mm south strip has about 700 usable horizontal tracks for
        about 850 long nets leaving a west column.
@@ -124,8 +126,9 @@ Findings
        the column in the centre, a strip of about 0.3 mm sized by tracks.
      - top global route with the partition abstracts, no Metal3 or Metal5
        overflow in the strip
-     - open: no overflow in the strip, but 62% of Metal3 and 63% of
-       Metal5 against 60% (T4)
+     - open: no overflow in the strip after repair (T5), but the long nets
+       take 82% of Metal3 and 64% of Metal5 at the column's west cut
+       against 60% (T5)
    * - R11
      - Over a partition the top has only horizontal TopMetal2, so the
        partition's TopMetal1 carries its current 1.3 mm south, which
@@ -136,8 +139,10 @@ Findings
        pins; 0.8% and 0.8% at the power; a flat run fed at the five taps at
        1.25 times the power must show at most 24 mV.
      - partition IR run with north-end sources; flat IR run
-     - open: signoff feeds the partition over all its TopMetal1 pin shapes
-       (0.73 mV, L5); the north-end run and the flat run are not finished
+     - closed: the partition's sign-off IR is fed where the top's northmost
+       TopMetal2 straps land on its stripes, 3.23 mV or 0.27% (L6); the flat
+       run at 1.25 times the measured power reads 6.47 mV on VDD and
+       10.87 mV on VSS against 24 mV (T5)
    * - R12
      - An outline sized at 52% from synthesis ends at 57 to 59% after the
        tree and repair.
