@@ -88,14 +88,17 @@ Sign-off
 ``signoff run signoff/warthog_imc.toml --record`` on the ECO database:
 lock, design, size, bench, structure, crossings, placement, coverage,
 antenna, gatesim, parasitics, corners, grid, constrained, exceptions, power,
-sdc, macros, mutants and LVS pass; open are slack (-0.376 ns setup at slow in
+sdc, macros, routing, IR, mutants and LVS pass; open are slack (-0.376 ns setup at slow in
 func and bist, 4 endpoints from the gain registers; hold of the shift mode,
 -2.190 ns, 49 endpoints of the bridge from clk_fabric into clk_sample, which
 the shift mode times together), clocks (one clock pin at 235.7 ps against
 150), electrical (5 pins over the slew limit at slow, worst 3.697 ns), equiv
 (the partitions' rewired scan_in pins, which [[inserted]] cannot name), rtl
-(register matching against the RTL, see signoff/pending) and whatever DRC
-reports. The crossings of the bridge and the sample reset are now listed
+(register matching against the RTL, see signoff/pending) and DRC, which had
+not ended: the kit deck's well and latch-up groups run flat over the whole
+top, one thread each, and passed 105 minutes in the first run (on the routed
+database before the ECO) while every other group had ended. Neither run has
+therefore written its figures to runs/signoff.csv yet. The crossings of the bridge and the sample reset are now listed
 (three synchronizers, one reset, two qualified groups), and ahb_htrans[0] is
 allowed as unread.
 

@@ -44,8 +44,8 @@ Closed, with the run that shows it:
 - the top `warthog_imc` is placed, clock-tree built, routed without router
   or antenna violations, repaired by a routed ECO and streamed to GDS (T5);
   its whole sign-off run passes structure, crossings, placement, grid,
-  routing, antenna, power, LVS, gate-level simulation, corners, macros and
-  the constraint checks;
+  routing, antenna, power, IR, LVS, gate-level simulation, corners, macros,
+  mutants and the constraint checks;
 - the project's own checks on the final netlists: scan shift through the
   top's eight chains of 1,900 flops (`make check-scan-top`), BIST from
   AHB-Lite on all 11 SRAMs (`make check-bist`), flat IR at 1.25 times the
@@ -68,7 +68,9 @@ Open, each with its figure in `signoff/pending`:
 - the `rtl` check's register matching against the RTL (the bench passes on
   the same netlist and `equiv` proves it against the synthesized netlist),
   and `equiv` on the partitions' rewired scan_in pins (a `tool:` row);
-- top DRC, as the whole run reports it;
+- top DRC: the kit deck's well and latch-up groups had not ended after 105
+  minutes in the whole runs of T5, so the top has no DRC result and no
+  recorded figures yet;
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
   that are not displaced.
