@@ -96,7 +96,7 @@ the shift mode times together), clocks (one clock pin at 235.7 ps against
 (the partitions' rewired scan_in pins, which [[inserted]] cannot name), rtl
 (register matching against the RTL, see signoff/pending) and DRC, which had
 not ended: the kit deck's well and latch-up groups run flat over the whole
-top, one thread each, and passed 105 minutes in the first run (on the routed
+top, one thread each, and passed 146 minutes in the first run (on the routed
 database before the ECO) while every other group had ended. Neither run has
 therefore written its figures to runs/signoff.csv yet. The crossings of the bridge and the sample reset are now listed
 (three synchronizers, one reset, two qualified groups), and ahb_htrans[0] is

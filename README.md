@@ -68,7 +68,7 @@ Open, each with its figure in `signoff/pending`:
 - the `rtl` check's register matching against the RTL (the bench passes on
   the same netlist and `equiv` proves it against the synthesized netlist),
   and `equiv` on the partitions' rewired scan_in pins (a `tool:` row);
-- top DRC: the kit deck's well and latch-up groups had not ended after 105
+- top DRC: the kit deck's well and latch-up groups had not ended after 146
   minutes in the whole runs of T5, so the top has no DRC result and no
   recorded figures yet;
 - an update displaced by state loads waits until a command slot is free (424
