@@ -126,9 +126,9 @@ Findings
        the column in the centre, a strip of about 0.3 mm sized by tracks.
      - top global route with the partition abstracts, no Metal3 or Metal5
        overflow in the strip
-     - open: no overflow in the strip after repair (T5), but the long nets
-       take 82% of Metal3 and 64% of Metal5 at the column's west cut
-       against 60% (T5)
+     - open: no overflow in the strip after repair (T5, T6), but the long
+       nets take 77% of Metal3 and 64% of Metal5 at the column's west cut
+       against 60% (T6)
    * - R11
      - Over a partition the top has only horizontal TopMetal2, so the
        partition's TopMetal1 carries its current 1.3 mm south, which

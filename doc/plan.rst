@@ -427,9 +427,10 @@ Scan
 
 There are 8 scan chains at the top, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Each partition has 8 chains of equal length. Top chain k runs through chain k
-of lanes 0 to 3 and an equal share of the top's own flops, with a lockup latch
-where a chain changes clock, so all 8 have the same length within one flop. No
-chain ends on a synchronizer's first stage.
+of lanes 0 to 3, as the RTL connects them, and then through an equal share of
+the top's own flops, clk_sample flops before clk_fabric flops, with a lockup
+latch where a chain changes clock, so all 8 have the same length within one
+flop. No chain ends on a synchronizer's first stage.
 
 Units
 -----

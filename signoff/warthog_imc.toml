@@ -22,11 +22,11 @@ lef = "$lane_views/imc_lane.lef"
 gds = "build/imc_lane/9_final.gds"
 lib = { slow = "$lane_views/imc_lane_slow.lib", typical = "$lane_views/imc_lane_typ.lib", fast = "$lane_views/imc_lane_fast.lib" }
 
-# lockup latches where a chain passes from clk_fabric to clk_sample flops
+# lockup latches where a chain changes clock
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "scan lockup latch, transparent while clk_fabric is low, so that the clk_sample flop after it takes the bit shifted on the same edge"
+reason = "scan lockup latch on the launching flop's clock, transparent while that clock is low, so that it holds the bit through the high phase for the flop of the other clock after it"
 
 [[allow]]
 what = "unread_input"
@@ -133,3 +133,9 @@ output_ns = [0.0, 10.0]
 [power]
 sources.VDD = [["TopMetal2", 468.0, 1709.1], ["TopMetal2", 1403.0, 1709.1], ["TopMetal2", 2338.0, 1709.1], ["TopMetal2", 3273.0, 1709.1], ["TopMetal2", 4208.0, 1709.1]]
 sources.VSS = [["TopMetal2", 468.0, 1679.1], ["TopMetal2", 1403.0, 1679.1], ["TopMetal2", 2338.0, 1679.1], ["TopMetal2", 3273.0, 1679.1], ["TopMetal2", 4208.0, 1679.1]]
+
+# The kit's extra rule groups run flat on one thread: over the whole top, its well and latch-up groups had not
+# ended after 146 minutes (run T5), when every other group had. Leave them out, as a release run of over 10,000
+# cells does; the partition's own runs keep them.
+[decks]
+extra_rules = false

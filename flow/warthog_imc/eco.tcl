@@ -3,8 +3,14 @@
 source $::env(COMMON_FLOW_DIR)/open.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/area.tcl
+source $::env(TOP_FLOW_DIR)/tree.tcl
+source $::env(TOP_FLOW_DIR)/eco_edits.tcl
 
-open_stage $::env(TOP_BUILD)/6_route.odb
+# One pass of the ECO on a routed stage. The first pass starts from the detailed route, the second from the
+# first's result with its own extraction, since the first repairs with new nets that have no wires yet.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $::env(TOP_BUILD)/$input.odb
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
@@ -17,7 +23,7 @@ dict for {layer adjustment} $routing_adjustment {
 # Read the routed database's SPEF of each corner, extracted in sessions of their own: extraction in this
 # session would leave wires that the detailed router refuses (DRT-1010)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TOP_BUILD)/6_route_$corner.spef
+  read_spef -corner $corner $::env(TOP_BUILD)/${input}_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
@@ -35,14 +41,85 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair slew and load, then setup in the functional mode and hold with the test ports free
 remove_fillers
 global_route -start_incremental
+
+# The sample tree's sinks at the slow corner, a partition's with its shortest and longest inner clock path
+set sample_root [$block findNet clk_sample]
+set fabric_root [$block findNet clk_fabric]
+set lane_view [lsearch -inline $::env(SLOW_LIB_FILES) *imc_lane_slow.lib]
+set inner_ranges [dict create imc_lane [list [liberty_clock_tree_path $lane_view min] [liberty_clock_tree_path $lane_view max]]]
+proc report_sample_spread {label} {
+  lassign [clock_sink_spread $::sample_root $::inner_ranges] earliest latest
+  puts [format "eco: clk_sample sinks %s: from %.3f ns at %s to %.3f ns at %s, spread %.3f ns at slow" $label \
+    {*}$earliest {*}$latest [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+  return [lindex $latest 0]
+}
+set latest [report_sample_spread "as routed"]
+
+# Put sinks that hang on inner tree nets behind leaf buffers of their own, and give a larger driver, or a buffer
+# beside its sinks, to each clock net whose sinks' slew at slow exceeds 0.19 ns (0.15 ns at typical, where sign-off
+# judges it; the typical slew of the tree's pins is about 0.8 times the slow one).
+puts "eco: [isolate_clock_sinks $sample_root sg13g2_buf_8] sample leaf buffers for sinks on inner nets"
+puts "eco: [isolate_clock_sinks $fabric_root sg13g2_buf_8] fabric leaf buffers for sinks on inner nets"
+puts "eco: [upsize_slow_clock_leaves [list $sample_root $fabric_root] 0.19] clock drivers resized"
+
+# Delay each sample leaf whose earliest sink arrives over 0.35 ns before the latest sink, towards 0.30 ns before it,
+# so that the spread stays within the 0.6 ns of the sample domain. A partition counts with its shortest inner path.
+# Routing the new cells' nets widened the estimate by 0.04 ns (0.554 to 0.594 ns in a trial on run T5's database).
+set lane_early [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 0]]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> number] && $number > $::clock_delay_cells} {
+    set ::clock_delay_cells $number
+  }
+}
+set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
+balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$latest - 0.30}] 0.05
+report_sample_spread "balanced, new nets without wires"
+
+# Buffer each long wire whose driver's slew at slow exceeds 1.8 ns, against the limit of 2.5 ns
+puts "eco: [buffer_slow_drivers 1.8 sg13g2_buf_8] long wires buffered"
+
+# Repair slew and load, then setup in the functional mode and hold with the test ports free. The repair sees new
+# nets without wires, and the routed setup came out about 0.1 ns below its figure: aim 0.15 ns above zero.
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -verbose
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Hold of the shift mode. It times the bridge's crossings from clk_fabric into clk_sample, since the tester drives
+# both clocks from one source: the scan flops' D pins keep their hold check under scan_en, and the sample tree's
+# insertion is about 2.8 ns longer than the fabric tree's at slow. Time them here as in that mode and repair them.
+unset_path_exceptions -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+set_case_analysis 1 $test_ports
+
+# The reset bypass of that mode takes rst_sample_n straight to the sample registers, timed as the shift
+# mode's constraints time it.
+source /opt/signoff/sdc.tcl
+unset_path_exceptions -hold -from [get_ports rst_sample_n]
+set_input_delay {*}[at_mean_arrival clk_sample] -min 0.0 [get_ports rst_sample_n]
+foreach corner $::env(CORNERS) {
+  puts "shift mode, [hold_summary clk_sample $corner]"
+}
+repair_timing -hold -hold_margin 0.05 -verbose
+foreach corner $::env(CORNERS) {
+  puts "shift mode after repair, [hold_summary clk_sample $corner]"
+}
+unset_case_analysis $test_ports
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_ports rst_sample_n]
+
+# Repair the slew that hold buffers leave at pins with tight limits, such as the SRAMs' 0.6 ns
+repair_design -slew_margin 20 -cap_margin 20
+report_sample_spread "after repair"
+
+# Free the long-wire buffers: global_connect passes over cells kept from repair, and their supply pins stayed open
+foreach inst [$block getInsts] {
+  if {[string match long_wire_buffer_* [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set locked {}
@@ -83,14 +160,14 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # Route the changed nets, then the antennas, up to three rounds, and fill again
-set route_arguments [list -output_drc $reports/7_eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
-check_antennas -report_file $reports/7_eco_antennas.txt
+check_antennas -report_file $reports/${output}_antennas.txt
 set antennas [ant::antenna_violation_count]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_route {*}$route_arguments
-  check_antennas -report_file $reports/7_eco_antennas.txt
+  check_antennas -report_file $reports/${output}_antennas.txt
   set antennas [ant::antenna_violation_count]
 }
 set violations [drt::detailed_route_num_drvs]
@@ -101,8 +178,8 @@ global_connect
 report_utilization "after the ECO"
 
 # Write the database before any extraction, which drops the router's patches
-write_stage $::env(TOP_BUILD)/final.odb
-write_def $::env(TOP_BUILD)/final.def
+write_stage $::env(TOP_BUILD)/$output.odb
+write_def $::env(TOP_BUILD)/$output.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -111,5 +188,5 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(TOP_BUILD)/final.v
-puts "eco: wrote $::env(TOP_BUILD)/final.def and $::env(TOP_BUILD)/final.v"
+write_verilog -remove_cells $physical $::env(TOP_BUILD)/$output.v
+puts "eco: wrote $::env(TOP_BUILD)/$output.def and $::env(TOP_BUILD)/$output.v"

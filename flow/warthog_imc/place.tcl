@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved_ties tie cells moved beside their macro pins"
 
-# stitch the top's flops into the chains by location, ahead of the partitions
+# stitch the top's flops into the chains by location, after the partitions
 source $::env(COMMON_FLOW_DIR)/scan.tcl
 source $::env(TOP_FLOW_DIR)/scan_chains.tcl
 set lane_lengths [lane_chain_lengths $::env(LANE_NETLIST) 8]

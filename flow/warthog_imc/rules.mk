@@ -38,7 +38,7 @@ TOP_OPENROAD = env PROJECT_DIR=$(CURDIR) COMMON_FLOW_DIR=$(CURDIR)/flow/common T
 STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds early-top check-bist check-scan-top \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture early-top check-bist check-scan-top \
   flat-timing sample-skew flat-ir check-layout FORCE
 FORCE:
 
@@ -69,7 +69,8 @@ $(TOP_BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/area.tcl flow/common/open.tcl
 
 $(TOP_BUILD)/stamps/eco: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl $(TOP_FLOW_DIR)/tree.tcl $(TOP_FLOW_DIR)/routing.tcl \
+	  flow/common/timing.tcl flow/common/area.tcl \
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/final: FORCE
@@ -133,9 +134,16 @@ top-route: $(TOP_BUILD)/6_route.odb
 $(TOP_BUILD)/6_route_%.spef: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/stamps/final
 	REPORT_STAGE=6_route REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route_$*.log $(TOP_FLOW_DIR)/report.tcl
 
-# ECO on the routed database: slew, setup and hold, then the final database, DEF and netlist
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_BUILD)/stamps/eco
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco.log $(TOP_FLOW_DIR)/eco.tcl
+# ECO on the routed database in two passes, each with the extraction of its input: the sample tree's spread,
+# slew, setup and hold, then the final database, DEF and netlist
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_BUILD)/stamps/eco
+	ECO_INPUT=6_route ECO_OUTPUT=7_eco $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco.log $(TOP_FLOW_DIR)/eco.tcl
+
+$(TOP_BUILD)/7_eco_%.spef: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/stamps/final
+	REPORT_STAGE=7_eco REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_$*.log $(TOP_FLOW_DIR)/report.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/7_eco_slow.spef $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/stamps/eco
+	ECO_INPUT=7_eco ECO_OUTPUT=final $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_final.log $(TOP_FLOW_DIR)/eco.tcl
 
 top-eco: $(TOP_BUILD)/final.odb
 
@@ -153,6 +161,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS) $(TOP_BUILD)/stam
 		--lef $(TOP_PICTURE_LEFS) --gds $(TOP_LANE_GDS) $(TOP_GDS_INPUTS)
 
 top-gds: $(TOP_BUILD)/final.gds
+
+# picture of the final top's wires by layer, committed as doc/images/top_routed.png
+$(TOP_BUILD)/warthog_imc_routed.png: $(TOP_BUILD)/final.odb
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/final.def $@ wires $(TOP_PICTURE_LEFS)
+
+top-picture: $(TOP_BUILD)/warthog_imc_routed.png
 
 # constraints of every mode on the synthesized netlist, with the partition's views
 early-top: $(TOP_BUILD)/1_synth.odb $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib

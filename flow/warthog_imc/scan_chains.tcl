@@ -42,7 +42,8 @@ proc lane_chain_lengths {netlist chain_count} {
   return $lengths
 }
 
-# Add a lockup latch that holds a clk_fabric chain's last bit through the high phase for the clk_sample flops after it
+# Add a lockup latch, open while the given clock is low, that holds the last bit of that clock's flops through its
+# high phase for the flops of the other clock after it
 proc add_lockup_latch {block name input_net clock_net x y} {
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
@@ -61,10 +62,11 @@ proc add_lockup_latch {block name input_net clock_net x y} {
   return $output
 }
 
-# Stitch the top's own flops into the head of each chain, ahead of the four partitions. The flops are
-# ordered clk_fabric first, then clk_sample, each group as a serpentine, and cut into consecutive slices,
-# so only the slice that holds the change of clock needs a lockup latch. Slice sizes bring every chain
-# to the same length within one flop, counting the partitions' own chains.
+# Stitch the top's own flops into the tail of each chain, after the four partitions, so that the partitions'
+# scan pins keep the connections of the RTL. The flops are ordered clk_fabric first, then clk_sample, each group
+# as a serpentine, and cut into consecutive slices, so that every chain ends on a clk_sample flop, as its scan_out
+# port is timed, and only the slices that hold clk_fabric flops need lockup latches. Slice sizes bring every
+# chain to the same length within one flop, counting the partitions' own chains.
 proc stitch_top_chains {block chain_count lane_lengths lanes} {
   set groups [dict create clk_fabric {} clk_sample {}]
   foreach inst [$block getInsts] {
@@ -88,7 +90,7 @@ proc stitch_top_chains {block chain_count lane_lengths lanes} {
   set lane_total [expr {[llength $lanes] * [tcl::mathop::+ {*}$lane_lengths]}]
   set total [expr {[llength $order] + $lane_total}]
   set first 0
-  set fabric_net [[$block findBTerm clk_fabric] getNet]
+  set clock_nets [dict create clk_sample [[$block findBTerm clk_sample] getNet] clk_fabric [[$block findBTerm clk_fabric] getNet]]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set target [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
     set share [expr {$target - [llength $lanes] * [lindex $lane_lengths $chain]}]
@@ -99,28 +101,30 @@ proc stitch_top_chains {block chain_count lane_lengths lanes} {
     set slice_domains [lrange $domain $first [expr {$first + $share - 1}]]
     incr first $share
 
-    # Keep a synchronizer's first stage off the end of the slice.
+    # Keep a synchronizer's first stage off the end of the slice, which ends the chain.
     if {[string match *first_stage* [[lindex $slice end] getName]] &&
         [lindex $slice_domains end] eq [lindex $slice_domains end-1]} {
       set slice [lreplace $slice end-1 end [lindex $slice end] [lindex $slice end-1]]
     }
 
-    # Buffer the chain input from its port, and take the first partition off the port.
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set lane_pin [[$block findInst [lindex $lanes 0]] findITerm "scan_in\[$chain\]"]
+    # Take the last partition's scan output off the port, and start the slice from it.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set lane_pin [[$block findInst [lindex $lanes end]] findITerm "scan_out\[$chain\]"]
     if {[$lane_pin getNet] ne $port_net} {
-      error "scan: [lindex $lanes 0]/scan_in\[$chain\] is not on the port scan_in\[$chain\]"
+      error "scan: [lindex $lanes end]/scan_out\[$chain\] is not on the port scan_out\[$chain\]"
     }
     $lane_pin disconnect
     set chain_net [odb::dbNet_create $block "scan_top${chain}_in"]
-    add_scan_buffer $block "scan_top_in_buffer$chain" $port_net $chain_net {*}[[lindex $slice 0] getLocation]
+    $lane_pin connect $chain_net
 
-    # Link the flops, with a lockup latch where the clock changes.
-    set previous_domain ""
+    # Link the flops after the partitions, which shift on clk_sample, with a lockup latch on the launching clock
+    # where the clock changes.
+    set previous_domain clk_sample
     set latches 0
     foreach flop $slice flop_domain $slice_domains {
-      if {$previous_domain eq "clk_fabric" && $flop_domain eq "clk_sample"} {
-        set chain_net [add_lockup_latch $block "scan_lockup$chain" $chain_net $fabric_net {*}[$flop getLocation]]
+      if {$flop_domain ne $previous_domain} {
+        set chain_net [add_lockup_latch $block "scan_lockup${chain}_$latches" $chain_net \
+          [dict get $clock_nets $previous_domain] {*}[$flop getLocation]]
         incr latches
       }
       [$flop findITerm SCD] connect $chain_net
@@ -133,12 +137,11 @@ proc stitch_top_chains {block chain_count lane_lengths lanes} {
       set previous_domain $flop_domain
     }
 
-    # Hand the chain to the first partition, which samples on clk_sample.
-    if {$previous_domain eq "clk_fabric"} {
-      set chain_net [add_lockup_latch $block "scan_lockup$chain" $chain_net $fabric_net {*}[[lindex $slice end] getLocation]]
-      incr latches
+    # Buffer the chain's end, a clk_sample flop, to its port.
+    if {$previous_domain ne "clk_sample"} {
+      error "scan: chain $chain ends on a $previous_domain flop"
     }
-    $lane_pin connect $chain_net
+    add_scan_buffer $block "scan_top_out_buffer$chain" $chain_net $port_net {*}[[lindex $slice end] getLocation]
     set length [expr {[llength $slice] + [llength $lanes] * [lindex $lane_lengths $chain]}]
     puts "scan: chain $chain has $length flops, [llength $slice] of the top's own, $latches lockup latches"
   }
