@@ -1,5 +1,5 @@
-T6: chains after the partitions, a two-pass routed ECO and the top's first complete sign-off run
-================================================================================================
+T6 and T7: chains after the partitions, a two-pass routed ECO and the top's whole sign-off runs
+===============================================================================================
 
 Flow of the commit that adds this record, on the RTL of commit 8e9eecc and the
 partition of run L6, 8 threads for the top's stages. The top was rebuilt by
@@ -101,3 +101,30 @@ The project's own checks on this run's final netlists, SPEFs and database:
 - BIST from AHB-Lite on all 11 SRAMs: pass;
 - flat IR at 1.25 times the measured power: 6.55 mV on VDD and 8.50 mV on VSS
   against 24 mV: pass.
+
+Run T7: second pass without balancing
+-------------------------------------
+
+The same flow with the ECO's second pass leaving the tree as the first pass
+balanced it, and up to five antenna rounds (``make top-final top-gds
+top-picture`` from the ECO on; placement, tree and routes are T6's). The first
+pass repeats T6's exactly (setup -0.068 ns, 1 endpoint, after its
+extraction); the second resized 6 cells and added 1 hold buffer on 25 nets.
+
+``signoff run signoff/warthog_imc.toml -j 10 --record`` ends in SIGNOFF OPEN:
+28 checks pass, DRC in 16 minutes, and two stay open:
+
+- slack: setup -0.053 ns at slow in func and bist, 1 endpoint,
+  ``u_combiner.scaled[198]`` to ``u_combiner.upd_data[105]``, 36 cells; the
+  second pass's own estimate had it at +0.003 ns, short of its 0.15 ns aim;
+- antenna: ``lane_q[5]`` on Metal3, ratio 217.8 against 200, unchanged after
+  five rounds of repair in each pass: the repair does not reach this net.
+
+Sample-domain skew across the hierarchy: 0.573 ns at slow and 0.286 ns at
+fast against 0.6 ns.
+
+The project's own checks on T7's final netlists: flat timing fails setup at
+slow by the same -0.053 ns (1 endpoint) and meets every hold (+0.033 ns at
+fast) and the shift mode; scan shift through the eight chains and BIST on
+all 11 SRAMs pass; flat IR at 1.25 times the measured power reads 6.49 mV on
+VDD and 8.48 mV on VSS against 24 mV.

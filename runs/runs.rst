@@ -14,4 +14,5 @@ T4   e8c391f  top       groute     -1.229    -3.4      ..         125       ..  
 L6   68b9492  imc_lane  ECO        +0.029    0         +0.038     0         0    475,391     SRAM pins buffered; SIGNOFF PASS
 T5   ..       top       ECO        -0.376    -0.642    +0.047     0         ..   ..          SRAMs facing the middle; tree balanced; routed
 T6   ..       top       ECO        -0.091    -0.093    +0.042     0         0    642,289     chains after lanes; two-pass ECO; whole run
+T7   ..       top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

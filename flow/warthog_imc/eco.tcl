@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
   }
 }
 set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
-balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$latest - 0.30}] 0.05
-report_sample_spread "balanced, new nets without wires"
+# Balance in the first pass only: in the second, the figure chases the first pass's delay cells, and another
+# 462 cells left the setup 0.09 ns short (run T6).
+if {$input eq "6_route"} {
+  balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$latest - 0.30}] 0.05
+  report_sample_spread "balanced, new nets without wires"
+}
 
 # Buffer each long wire whose driver's slew at slow exceeds 1.8 ns, against the limit of 2.5 ns
 puts "eco: [buffer_slow_drivers 1.8 sg13g2_buf_8] long wires buffered"
@@ -159,12 +163,12 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Route the changed nets, then the antennas, up to three rounds, and fill again
+# Route the changed nets, then the antennas, up to five rounds, and fill again
 set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 check_antennas -report_file $reports/${output}_antennas.txt
 set antennas [ant::antenna_violation_count]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+for {set round 1} {$antennas > 0 && $round <= 5} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_route {*}$route_arguments
   check_antennas -report_file $reports/${output}_antennas.txt
