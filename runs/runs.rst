@@ -15,4 +15,5 @@ L6   68b9492  imc_lane  ECO        +0.029    0         +0.038     0         0   
 T5   ..       top       ECO        -0.376    -0.642    +0.047     0         ..   ..          SRAMs facing the middle; tree balanced; routed
 T6   ..       top       ECO        -0.091    -0.093    +0.042     0         0    642,289     chains after lanes; two-pass ECO; whole run
 T7   ..       top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
+T8   ..       top       fix        +0.155    0         +0.052     0         0    636,842     antenna buffer, 7 slow stages; SIGNOFF PASS
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

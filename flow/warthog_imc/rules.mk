@@ -73,6 +73,10 @@ $(TOP_BUILD)/stamps/eco: FORCE
 	  flow/common/timing.tcl flow/common/area.tcl \
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
+$(TOP_BUILD)/stamps/fix: FORCE
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
+	  flow/common/open.tcl $(TOP_SDC_FILES)
+
 $(TOP_BUILD)/stamps/final: FORCE
 	@$(STAMP) $@ $(TOP_FLOW_DIR)/report.tcl flow/common/timing.tcl flow/common/clocks.tcl flow/common/open.tcl \
 	  $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib $(TOP_SDC_FILES)
@@ -135,15 +139,23 @@ $(TOP_BUILD)/6_route_%.spef: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/stamps/final
 	REPORT_STAGE=6_route REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_route_$*.log $(TOP_FLOW_DIR)/report.tcl
 
 # ECO on the routed database in two passes, each with the extraction of its input: the sample tree's spread,
-# slew, setup and hold, then the final database, DEF and netlist
+# slew, setup and hold
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_BUILD)/stamps/eco
 	ECO_INPUT=6_route ECO_OUTPUT=7_eco $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco.log $(TOP_FLOW_DIR)/eco.tcl
 
 $(TOP_BUILD)/7_eco_%.spef: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/stamps/final
 	REPORT_STAGE=7_eco REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_$*.log $(TOP_FLOW_DIR)/report.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/7_eco_slow.spef $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/stamps/eco
-	ECO_INPUT=7_eco ECO_OUTPUT=final $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco_final.log $(TOP_FLOW_DIR)/eco.tcl
+$(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco_slow.spef $(TOP_BUILD)/7_eco_fast.spef $(TOP_BUILD)/stamps/eco
+	ECO_INPUT=7_eco ECO_OUTPUT=7_eco2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco2.log $(TOP_FLOW_DIR)/eco.tcl
+
+$(TOP_BUILD)/7_eco2_%.spef: $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/stamps/final
+	REPORT_STAGE=7_eco2 REPORT_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_eco2_$*.log $(TOP_FLOW_DIR)/report.tcl
+
+# the last fixes by rule on the routed database: partition outputs that break the antenna rule, and slow stages
+# on the paths short of a setup margin
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/7_eco2_slow.spef $(TOP_BUILD)/7_eco2_fast.spef $(TOP_BUILD)/stamps/fix
+	FIX_INPUT=7_eco2 FIX_OUTPUT=final $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_fix.log $(TOP_FLOW_DIR)/fix.tcl
 
 top-eco: $(TOP_BUILD)/final.odb
 

@@ -1,0 +1,235 @@
+# Top: last fixes on the routed database after the two ECO passes, each edit by rule, with only the touched nets
+# routed again
+#
+# - An antenna that the repair's diodes do not reach: a net driven by a partition's output, whose abstract carries
+#   no diffusion, into a top gate. Its diodes land where the placement has room, and the router joins them only
+#   through a higher metal than the long wire's. A buffer at the partition's pin drives the long wire from its
+#   own diffusion and leaves the partition's pin a short wire.
+# - Setup: on each path into clk_sample with less than FIX_SETUP_MARGIN of slack at slow, a driver whose output
+#   slew exceeds FIX_SLEW_LIMIT drives a long wire; a buffer beside it takes its loads.
+
+source $::env(COMMON_FLOW_DIR)/open.tcl
+source $::env(COMMON_FLOW_DIR)/timing.tcl
+source $::env(COMMON_FLOW_DIR)/area.tcl
+
+set input $::env(FIX_INPUT)
+set output $::env(FIX_OUTPUT)
+set setup_margin 0.15
+set slew_limit 0.45
+set buffer_master sg13g2_buf_8
+open_stage $::env(TOP_BUILD)/$input.odb
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+source $::env(TOP_FLOW_DIR)/routing.tcl
+set_routing_layers -signal $signal_layers
+dict for {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TOP_BUILD)/${input}_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set test_ports [get_ports {test_mode scan_en}]
+set_case_analysis 0 $test_ports
+foreach corner $::env(CORNERS) {
+  foreach clock {clk_sample clk_fabric} {
+    puts [join [clock_summary $clock $corner 5] \n]
+    puts [hold_summary $clock $corner]
+  }
+}
+
+# Record where every instance stands, so that the nets of moved and new cells can be routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set master [[ord::get_db] findMaster $buffer_master]
+if {$master eq "NULL"} {
+  error "fix: no master $buffer_master"
+}
+
+# Put a buffer on a net: it takes every load of the driver and stands at the point given
+proc insert_driver_buffer {net driver name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::master $name]
+  set far [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $far
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far
+  set width [$::master getWidth]
+  set height [$::master getHeight]
+  $buffer setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The output driver of a net, or "" when none is a cell's output
+proc net_output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Antennas: the nets that the routed database breaks, read from the checker's report
+remove_fillers
+global_route -start_incremental
+check_antennas -report_file $reports/${output}_antennas_before.txt
+set file [open $reports/${output}_antennas_before.txt]
+set antenna_nets [regexp -all -line -inline {^Net: (\S+)} [read $file]]
+close $file
+set partition_buffers 0
+foreach {line name} $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "fix: antenna report names net $name, which the database does not hold"
+  }
+  set driver [net_output_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "BLOCK"} {
+    puts "fix: antenna net $name has no partition driver; left to the antenna repair"
+    continue
+  }
+  # The repair's diodes on the net stand where no wire at or below the failing layer reaches the gate: remove them
+  set removed 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+    }
+  }
+  puts "fix: $removed diodes removed from $name"
+  # A point 4 um outside the partition's edge nearest to the pin
+  lassign [$driver getAvgXY] found x y
+  set box [[$driver getInst] getBBox]
+  set gap [database_units 4.0]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
+  set buffer [insert_driver_buffer $net $driver "partition_output_buffer_[incr partition_buffers]" $bx $by]
+  puts [format "fix: antenna net %s from %s/%s: buffer %s at (%.2f, %.2f) um" $name [[$driver getInst] getName] \
+    [[$driver getMTerm] getName] [$buffer getName] [microns $bx] [microns $by]]
+}
+puts "fix: $partition_buffers partition outputs buffered for antennas"
+
+# Setup: slow drivers on the paths short of the margin, found with the routed parasitics
+set slow_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_sample] -corner slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
+  if {[$path_end check_role] eq "recovery"} {
+    continue
+  }
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![dict exists $slow_nets [$net getName]]} {
+      dict set slow_nets [$net getName] [list $net $iterm $slew [get_property $path_end slack]]
+    }
+  }
+}
+set stage_buffers 0
+dict for {name item} $slow_nets {
+  lassign $item net driver slew slack
+  lassign [$driver getAvgXY] found x y
+  set buffer [insert_driver_buffer $net $driver "slow_stage_buffer_[incr stage_buffers]" $x $y]
+  puts [format "fix: %s/%s drives %s at %.3f ns on a path of %.3f ns slack: buffer %s beside it" \
+    [[$driver getInst] getName] [[$driver getMTerm] getName] $name $slew $slack [$buffer getName]]
+}
+puts "fix: $stage_buffers slow stages buffered"
+unset_case_analysis $test_ports
+
+# Legalize with every unchanged cell locked, so that only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts [format "fix: %s placed at (%.2f, %.2f) um" [$inst getName] {*}[lmap v [$inst getLocation] {microns $v}]]
+  }
+}
+
+# Destroy the wires of every net on a new or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "fix: [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# Route the changed nets, then the antennas, up to five rounds, and fill again
+set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+check_antennas -report_file $reports/${output}_antennas.txt
+set antennas [ant::antenna_violation_count]
+for {set round 1} {$antennas > 0 && $round <= 5} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route {*}$route_arguments
+  check_antennas -report_file $reports/${output}_antennas.txt
+  set antennas [ant::antenna_violation_count]
+}
+set violations [drt::detailed_route_num_drvs]
+puts "fix: $antennas antenna violations, $violations router violations"
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+report_utilization "after the fixes"
+
+# Write the database before any extraction, which drops the router's patches
+write_stage $::env(TOP_BUILD)/$output.odb
+write_def $::env(TOP_BUILD)/$output.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(TOP_BUILD)/$output.v
+puts "fix: wrote $::env(TOP_BUILD)/$output.def and $::env(TOP_BUILD)/$output.v"

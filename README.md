@@ -10,19 +10,22 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed warthog_imc top, run T7](doc/images/top_routed.png)
+![routed warthog_imc top, run T8](doc/images/top_routed.png)
 
-The routed top (run T7, drawn by `make top-picture`): four partitions in a row along the north edge, the
+The routed top (run T8, drawn by `make top-picture`): four partitions in a row along the north edge, the
 centre column between lanes 1 and 2 with its three average SRAMs facing the
 column's middle, and the south strip; Metal5 in red, Metal4 in orange, Metal3
 in green, Metal2 in blue. The routed partition is in
-`doc/images/lane_routed.png` (run L4).
+`doc/images/lane_routed.png` (run L4). The flat IR maps at 1.25 times the
+measured power, drawn by `make flat-ir` (run T8), are
+`doc/images/flat_ir_VDD.png` and `doc/images/flat_ir_VSS.png`.
 
 ## Status
 
-The design is **not signed off**. Every check that the latest whole or
-partial `signoff run` still fails is listed in `signoff/pending` with its
-figure.
+Both levels end their whole `signoff run` in **SIGNOFF PASS**: the partition
+`imc_lane` in run L6 and the top `warthog_imc` in run T8. What stays open is
+listed below and in `signoff/pending`: the project's own checks that miss,
+and the weaknesses that `signoff` does not judge.
 
 RTL freeze is declared at commit 8e9eecc, the last change to `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -41,21 +44,24 @@ Closed, with the run that shows it:
   in SIGNOFF PASS, with DRC, LVS, power (46.1 mW), IR drop (0.27%, fed at
   the north ends of its TopMetal1 stripes), gate-level simulation,
   equivalence, crossings and timing of every mode and corner;
-- the top `warthog_imc` is placed, clock-tree built, routed without router
-  violations, repaired by a two-pass routed ECO and streamed to GDS (T7);
-  its whole sign-off run ends in SIGNOFF OPEN: it passes equivalence against the
-  synthesized netlist and the RTL, structure, crossings, placement, grid,
-  routing, power (246.5 mW), IR (0.58%), DRC, LVS, gate-level simulation,
-  corners, macros, mutants, clocks, electrical and the constraint checks,
-  every hold of every mode and corner (+0.052 ns at fast), and the shift
-  mode in full. The top's DRC leaves out the kit's extra rule groups, as a
+- the top `warthog_imc` is signed off: placed, clock-tree built, routed
+  without router violations, repaired by a two-pass routed ECO and a last
+  fix stage by rule, and streamed to GDS (T8); its whole sign-off run ends in
+  SIGNOFF PASS, with equivalence against the synthesized netlist and the
+  RTL, structure, crossings, placement, grid, routing, antenna, power
+  (246.6 mW), IR (0.58%, 6.92 mV), DRC, LVS, gate-level simulation, corners,
+  macros, mutants, clocks, electrical and the constraint checks, setup of
+  every mode and corner (+0.155 ns at slow) and every hold (+0.052 ns at
+  fast). The top's DRC leaves out the kit's extra rule groups, as a
   release run of over 10,000 cells does: flat over the whole top their
   well and latch-up groups had not ended after 146 minutes (T5); the
   partition's runs keep them;
-- the project's own checks on the final netlists: scan shift through the
+- the project's own checks on the final netlists (T8): flat timing across
+  the hierarchy in every mode at slow and fast (setup +0.011 ns at slow,
+  hold +0.033 ns at fast, `make flat-timing`), scan shift through the
   top's eight chains of 1,900 flops (`make check-scan-top`), BIST from
   AHB-Lite on all 11 SRAMs (`make check-bist`), sample-domain skew across
-  the hierarchy (0.573 ns at slow, 0.286 ns at fast, against 0.6 ns,
+  the hierarchy (0.573 ns at slow, 0.287 ns at fast, against 0.6 ns,
   `make sample-skew`), flat IR at 1.25 times the measured power (8.48 mV
   against 24 mV, `make flat-ir`), the four-state run
   after reset (`scripts/check_four_state.sh`), the read-modify-write bound
@@ -64,11 +70,6 @@ Closed, with the run that shows it:
 
 Open, each with its figure in `signoff/pending`:
 
-- top setup: -0.053 ns at slow in func and bist, 1 endpoint,
-  `u_combiner.scaled[198]` into `u_combiner.upd_data[105]` (T7; also in the
-  flat timing across the hierarchy, `make flat-timing`);
-- one antenna net at the top, `lane_q[5]` on Metal3, ratio 217.8 against
-  200, which the ECO's antenna repair does not reach (T6, T7);
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
   that are not displaced.
@@ -78,7 +79,7 @@ Open, each with its figure in `signoff/pending`:
   streamed GDS has it (record of runs T6 and T7).
 
 Figures below come from the runs named in `runs/` (the partition's from
-commit 68b9492, the top's from the commit that adds run T7, the bench's from
+commit 68b9492, the top's from the commit that adds run T8, the bench's from
 d1d4792).
 
 ## Targets against results
@@ -92,14 +93,14 @@ d1d4792).
 | clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.029 ns routed, signoff | L6 |
 | clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L6 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | -0.053 ns routed after the ECO, signoff, 1 endpoint | T7 |
-| clk_fabric setup, top | 0 ns (10 ns period) | +1.110 ns routed, own extraction | T7 |
-| clk_sample hold, top | 0 ns | +0.052 ns at fast, every mode, signoff | T7 |
-| skew in the sample domain | 0.6 ns across the hierarchy | 0.573 ns at slow, 0.286 ns at fast, flat on the routed top | T7 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L6); top 6.92 mV at 246.5 mW, signoff; flat 8.48 mV at 1.25 times the measured power | L6, T7 |
+| clk_sample setup, top | 0 ns | +0.155 ns routed, signoff (flat across the hierarchy +0.011 ns) | T8 |
+| clk_fabric setup, top | 0 ns (10 ns period) | +1.110 ns routed, own extraction | T8 |
+| clk_sample hold, top | 0 ns | +0.052 ns at fast, every mode, signoff | T8 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 0.573 ns at slow, 0.287 ns at fast, flat on the routed top | T8 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L6); top 6.92 mV at 246.6 mW, signoff; flat 8.48 mV at 1.25 times the measured power | L6, T8 |
 | partition utilization | 52% | 51.4% routed (475,391 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L6 |
-| channels between partitions | at most 30 um | 24.48 um | T7 |
-| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T7 |
+| channels between partitions | at most 30 um | 24.48 um | T8 |
+| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T8 |
 | partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
 | cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
