@@ -1,5 +1,5 @@
-T8: the last fixes on the routed top, by rule, as a stage of their own
-======================================================================
+T8 and T9: the last fixes on the routed top, by rule, as a stage of their own
+============================================================================
 
 Flow of the commit that adds this record, on the RTL of commit 8e9eecc, the
 partition of run L6 and run T7's placement, tree, routes and two ECO passes,
@@ -97,3 +97,59 @@ The project's own checks on the final netlists:
   and 8.48 mV on VSS against 24 mV: pass; the maps are
   ``doc/images/flat_ir_VDD.png`` and ``doc/images/flat_ir_VSS.png``.
 
+
+Run T9: a diode at an SRAM pin, and the stricter antenna deck
+--------------------------------------------------------------
+
+The sign-off's antenna check reads the SRAMs' and the partitions' abstracts,
+which carry no inner wires. ``scripts/check_antenna_strict.sh`` (``make
+check-antenna-strict``, ``make check-antenna-strict-lane``) runs a copy of the
+kit's antenna deck, made at run time, that counts a net as protected only by a
+diode on the net itself, over the merged GDS. On T8's GDS it took 21 minutes
+and failed::
+
+    antenna_strict: gate at (83.08, 1009.70) um: ratio 259.2, fails; Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+    antenna_strict: gate at (2670.18, 1161.05) um: ratio 234.8, fails; Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+    antenna_strict: 6 gates over the deck's limit, 2 over 220, 31 rules read
+    ANTENNA_STRICT FAIL
+
+It also fails on a missing layout. A trace of the layers from each gate:
+
+- (2670.18, 1161.05) um is a gate 43 um inside the SRAM
+  ``u_avg_store.u_sram_avg1``, on ``A_BIST_ADDR[5]``: 14 um2 of the SRAM's
+  inner Metal2, a Metal3 stub and 159 um of the top's Metal4 from the buffer
+  ``wire3793``, which joins the net only above Metal4;
+- (83.08, 1009.70) um is in the partition's own coordinates, since the deck
+  reports a cell's result once for all its copies: the same run on the
+  partition's GDS alone (``make check-antenna-strict-lane``) gives the same
+  gate at 259.2. It lies 41 um inside ``u_tap_store.u_sram_tap0``, on
+  ``A_ADDR[4]`` (``net10065``): 12.7 um2 of inner Metal2, 38 um of Metal3 and
+  158 um of Metal4 from ``wire10065``.
+
+T9 adds a third rule to the fix stage: a diode 3 um outside the SRAM's edge at
+each pin listed in ``flow/warthog_imc/sram_pin_diodes.txt``, here
+``u_avg_store.u_sram_avg1.u_macro A_BIST_ADDR[5]``. The fix stage then routed
+17 nets, with no antenna or router violation. Setup +0.155 ns at slow, hold
++0.054 ns at fast (own extraction).
+
+``signoff run signoff/warthog_imc.toml -j 10 --record``: SIGNOFF PASS, 30
+checks, setup +0.155 ns, hold +0.054 ns, power 246.6 mW, IR 6.92 mV (0.58%).
+
+The stricter deck on T9's GDS, 23 minutes::
+
+    antenna_strict: gate at (83.08, 1009.70) um: ratio 259.2, fails; Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+    antenna_strict: gate at (91.48, 998.48) um: ratio 207.7, stands; Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+    antenna_strict: gate at (2247.80, 1602.83) um: ratio 206.3, stands; ...
+    antenna_strict: gate at (2302.77, 1161.26) um: ratio 202.3, stands; ...
+    antenna_strict: gate at (2238.36, 777.66) um: ratio 200.1, stands; ...
+    antenna_strict: 5 gates over the deck's limit, 1 over 220, 31 rules read
+    ANTENNA_STRICT FAIL
+
+The top's SRAM gate is gone; the partition's stays, and is listed as
+``antenna_strict`` in ``signoff/pending``. Four gates between 200 and 220
+stand.
+
+The project's own checks on T9's final netlists: flat timing passes in every
+mode (setup +0.011 ns at slow, hold +0.033 ns at fast); sample-domain skew
+0.573 ns at slow and 0.287 ns at fast; scan shift through the eight chains and
+BIST on all 11 SRAMs pass; flat IR 6.49 mV on VDD and 8.48 mV on VSS.

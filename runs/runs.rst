@@ -16,4 +16,5 @@ T5   ..       top       ECO        -0.376    -0.642    +0.047     0         ..  
 T6   ..       top       ECO        -0.091    -0.093    +0.042     0         0    642,289     chains after lanes; two-pass ECO; whole run
 T7   ..       top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
 T8   ..       top       fix        +0.155    0         +0.052     0         0    636,842     antenna buffer, 7 slow stages; SIGNOFF PASS
+T9   ..       top       fix        +0.155    0         +0.054     0         0    636,847     SRAM pin diode; SIGNOFF PASS
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

@@ -23,7 +23,7 @@ LANE_COMMON := $(LANE_CONFIG) flow/common/open.tcl
 LANE_CONSTRAINTS = $(sort $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))*.sdc))
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gplace lane-place lane-cts lane-groute lane-route \
-	lane-eco lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane
+	lane-eco lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane check-antenna-strict-lane
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -182,3 +182,7 @@ clean-lane:
 # scan shift simulation through the final netlist's chains
 check-scan-lane: $(LANE)/9_eco.odb
 	bash scripts/scan_shift.sh --out $(BUILD)/checks/scan_lane $(LANE)/9_eco.v
+
+# antenna check of the partition's GDS with the stricter copy of the kit's deck
+check-antenna-strict-lane: $(LANE)/9_final.gds
+	bash scripts/check_antenna_strict.sh --gds $< --top imc_lane --out $(BUILD)/checks/antenna_strict_lane

@@ -5,8 +5,10 @@
 #   no diffusion, into a top gate. Its diodes land where the placement has room, and the router joins them only
 #   through a higher metal than the long wire's. A buffer at the partition's pin drives the long wire from its
 #   own diffusion and leaves the partition's pin a short wire.
-# - Setup: on each path into clk_sample with less than FIX_SETUP_MARGIN of slack at slow, a driver whose output
-#   slew exceeds FIX_SLEW_LIMIT drives a long wire; a buffer beside it takes its loads.
+# - Setup: on each path into clk_sample with less than 0.15 ns of slack at slow (setup_margin), a driver whose output
+#   slew exceeds 0.45 ns (slew_limit) drives a long wire; a buffer beside it takes its loads.
+# - SRAM inputs listed in sram_pin_diodes.txt, whose inner wires the stricter antenna deck counts: a diode beside
+#   the pin.
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
@@ -122,6 +124,38 @@ foreach {line name} $antenna_nets {
     [[$driver getMTerm] getName] [$buffer getName] [microns $bx] [microns $by]]
 }
 puts "fix: $partition_buffers partition outputs buffered for antennas"
+
+# SRAM inputs listed for a diode beside their pin, 3 um outside the SRAM's nearest edge
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sram_diodes 0
+set file [open $::env(TOP_FLOW_DIR)/sram_pin_diodes.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    error "fix: no connected pin $inst_name/$pin_name for a diode"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [database_units 3.0]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance dx dy
+  set diode [odb::dbInst_create $block $diode_master "sram_pin_diode_[incr sram_diodes]"]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {$dx - [$diode_master getWidth] / 2}] [expr {$dy - [$diode_master getHeight] / 2}]
+  $diode setPlacementStatus PLACED
+  puts [format "fix: diode %s on %s beside %s/%s at (%.2f, %.2f) um" [$diode getName] [$net getName] $inst_name $pin_name \
+    [microns $dx] [microns $dy]]
+}
+close $file
+puts "fix: $sram_diodes SRAM pin diodes"
 
 # Setup: slow drivers on the paths short of the margin, found with the routed parasitics
 set slow_nets [dict create]

@@ -39,7 +39,7 @@ STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture early-top check-bist check-scan-top \
-  flat-timing sample-skew flat-ir check-layout FORCE
+  flat-timing sample-skew flat-ir check-layout check-antenna-strict FORCE
 FORCE:
 
 # Stamps are refreshed on every run and change their date only when their inputs' content changes. Synthesis
@@ -74,7 +74,7 @@ $(TOP_BUILD)/stamps/eco: FORCE
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/fix: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/sram_pin_diodes.txt $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/final: FORCE
@@ -203,3 +203,7 @@ flat-ir:
 
 check-layout:
 	bash scripts/check_layout.sh
+
+# antenna check of the top's GDS, partitions and SRAMs read flat, with the stricter copy of the kit's deck
+check-antenna-strict: $(TOP_BUILD)/final.gds
+	bash scripts/check_antenna_strict.sh --gds $< --top warthog_imc --out $(BUILD)/checks/antenna_strict

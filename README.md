@@ -10,20 +10,20 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed warthog_imc top, run T8](doc/images/top_routed.png)
+![routed warthog_imc top, run T9](doc/images/top_routed.png)
 
-The routed top (run T8, drawn by `make top-picture`): four partitions in a row along the north edge, the
+The routed top (run T9, drawn by `make top-picture`): four partitions in a row along the north edge, the
 centre column between lanes 1 and 2 with its three average SRAMs facing the
 column's middle, and the south strip; Metal5 in red, Metal4 in orange, Metal3
 in green, Metal2 in blue. The routed partition is in
 `doc/images/lane_routed.png` (run L4). The flat IR maps at 1.25 times the
-measured power, drawn by `make flat-ir` (run T8), are
+measured power, drawn by `make flat-ir` (run T9), are
 `doc/images/flat_ir_VDD.png` and `doc/images/flat_ir_VSS.png`.
 
 ## Status
 
 Both levels end their whole `signoff run` in **SIGNOFF PASS**: the partition
-`imc_lane` in run L6 and the top `warthog_imc` in run T8. What stays open is
+`imc_lane` in run L6 and the top `warthog_imc` in run T9. What stays open is
 listed below and in `signoff/pending`: the project's own checks that miss,
 and the weaknesses that `signoff` does not judge.
 
@@ -46,17 +46,17 @@ Closed, with the run that shows it:
   equivalence, crossings and timing of every mode and corner;
 - the top `warthog_imc` is signed off: placed, clock-tree built, routed
   without router violations, repaired by a two-pass routed ECO and a last
-  fix stage by rule, and streamed to GDS (T8); its whole sign-off run ends in
+  fix stage by rule, and streamed to GDS (T9); its whole sign-off run ends in
   SIGNOFF PASS, with equivalence against the synthesized netlist and the
   RTL, structure, crossings, placement, grid, routing, antenna, power
   (246.6 mW), IR (0.58%, 6.92 mV), DRC, LVS, gate-level simulation, corners,
   macros, mutants, clocks, electrical and the constraint checks, setup of
-  every mode and corner (+0.155 ns at slow) and every hold (+0.052 ns at
+  every mode and corner (+0.155 ns at slow) and every hold (+0.054 ns at
   fast). The top's DRC leaves out the kit's extra rule groups, as a
   release run of over 10,000 cells does: flat over the whole top their
   well and latch-up groups had not ended after 146 minutes (T5); the
   partition's runs keep them;
-- the project's own checks on the final netlists (T8): flat timing across
+- the project's own checks on the final netlists (T9): flat timing across
   the hierarchy in every mode at slow and fast (setup +0.011 ns at slow,
   hold +0.033 ns at fast, `make flat-timing`), scan shift through the
   top's eight chains of 1,900 flops (`make check-scan-top`), BIST from
@@ -72,14 +72,23 @@ Open, each with its figure in `signoff/pending`:
 
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
-  that are not displaced.
+  that are not displaced;
+- the stricter copy of the kit's antenna deck, which `signoff` does not run,
+  fails on one gate in each partition (`make check-antenna-strict-lane`;
+  the same gate in the top's flat run, T9): the gate behind
+  `u_tap_store.u_sram_tap0` `A_ADDR[4]` at a ratio of 259.2 against 200,
+  where a ratio up to 220 may stand. The SRAM's inner Metal2, which its
+  abstract does not carry, counts with the partition's long Metal4; a diode
+  beside the pin needs the partition rebuilt, and the top on its views.
+  Four other gates of the top read 200.1 to 207.7 and stand. The top's own
+  such gate, at an average SRAM, has its diode (T9);
 - not a failing check, but not resolved: with the extra rule groups on (T5),
   the maximal group marked M4.d at two via stacks inside partitions 0 and 3
   of the sign-off's merged layout, where the stack was missing; the
   streamed GDS has it (record of runs T6 and T7).
 
 Figures below come from the runs named in `runs/` (the partition's from
-commit 68b9492, the top's from the commit that adds run T8, the bench's from
+commit 68b9492, the top's from the commit that adds run T9, the bench's from
 d1d4792).
 
 ## Targets against results
@@ -93,14 +102,14 @@ d1d4792).
 | clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.029 ns routed, signoff | L6 |
 | clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L6 |
 | clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | +0.155 ns routed, signoff (flat across the hierarchy +0.011 ns) | T8 |
-| clk_fabric setup, top | 0 ns (10 ns period) | +1.110 ns routed, own extraction | T8 |
-| clk_sample hold, top | 0 ns | +0.052 ns at fast, every mode, signoff | T8 |
-| skew in the sample domain | 0.6 ns across the hierarchy | 0.573 ns at slow, 0.287 ns at fast, flat on the routed top | T8 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L6); top 6.92 mV at 246.6 mW, signoff; flat 8.48 mV at 1.25 times the measured power | L6, T8 |
+| clk_sample setup, top | 0 ns | +0.155 ns routed, signoff (flat across the hierarchy +0.011 ns) | T9 |
+| clk_fabric setup, top | 0 ns (10 ns period) | +1.110 ns routed, own extraction | T9 |
+| clk_sample hold, top | 0 ns | +0.054 ns at fast, every mode, signoff | T9 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 0.573 ns at slow, 0.287 ns at fast, flat on the routed top | T9 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L6); top 6.92 mV at 246.6 mW, signoff; flat 8.48 mV at 1.25 times the measured power | L6, T9 |
 | partition utilization | 52% | 51.4% routed (475,391 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L6 |
-| channels between partitions | at most 30 um | 24.48 um | T8 |
-| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T8 |
+| channels between partitions | at most 30 um | 24.48 um | T9 |
+| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T9 |
 | partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
 | cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
 | cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
@@ -136,6 +145,7 @@ Other targets:
 | `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | top clock trees, global and detailed route, the routed ECO, extraction a corner a session, GDS |
 | `make check-scan-lane`, `make check-scan-top`, `make check-bist` | scan shift through the partition's and the top's chains, BIST on the top's final netlist |
 | `make flat-timing`, `make sample-skew`, `make flat-ir`, `make check-layout` | flat timing of every mode, sample-domain skew across the hierarchy, flat IR at 1.25 times the power, utilization and channels |
+| `make check-antenna-strict`, `make check-antenna-strict-lane` | the stricter copy of the kit's antenna deck on the top's GDS (partitions and SRAMs read flat, about 21 minutes) and on the partition's; a ratio over 220 fails |
 | `bash tests/bench/run.sh` | the bench's runs with Verilator, locally |
 
 `build/` is a link to a folder outside the checkout (for example
