@@ -17,4 +17,6 @@ T6   ..       top       ECO        -0.091    -0.093    +0.042     0         0   
 T7   ..       top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
 T8   ..       top       fix        +0.155    0         +0.052     0         0    636,842     antenna buffer, 7 slow stages; SIGNOFF PASS
 T9   ..       top       fix        +0.155    0         +0.054     0         0    636,847     SRAM pin diode; SIGNOFF PASS
+L7   ..       imc_lane  ECO        +0.030    0         +0.038     0         0    475,396     SRAM pin diode; SIGNOFF PASS
+T10  ..       top       fix        +0.155    0         +0.054     0         0    636,847     rebuilt on L7; SIGNOFF PASS
 ===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  =========================================

@@ -67,6 +67,32 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_NA
 }
 puts "eco: $pin_buffers buffers at SRAM pins"
 
+# A diode just outside the pin halo at each SRAM input listed in sram_pin_diodes.txt: the stricter antenna deck
+# (scripts/check_antenna_strict.sh) counts the SRAM's inner Metal2, which its abstract does not carry, with the
+# partition's wire
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set sram_diodes 0
+set file [open $::env(LANE_FLOW_DIR)/sram_pin_diodes.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    error "eco: no connected pin $inst_name/$pin_name for a diode"
+  }
+  lassign [pin_side_location $iterm $pin_offset] x y
+  set diode [odb::dbInst_create $block $diode_master "sram_pin_diode_[incr sram_diodes]"]
+  [$diode findITerm A] connect $net
+  $diode setLocation [database_units $x] [expr {[database_units $y] - [$diode_master getHeight] / 2}]
+  $diode setPlacementStatus PLACED
+  puts [format "eco: diode %s on %s beside %s/%s at (%.2f, %.2f) um" [$diode getName] [$net getName] $inst_name \
+    $pin_name $x $y]
+}
+close $file
+puts "eco: $sram_diodes SRAM pin diodes"
+
 # Repair what is left, then legalize with every unchanged cell locked, so that only new and resized cells move.
 # The buffered SRAM outputs keep their extracted load in this session, so repair_design still counts them
 # and leaves them, since the SRAM drives them.

@@ -119,7 +119,7 @@ $(LANE)/8_route_%.spef: $(LANE_STAMPS)/final
 # ECO on the routed database for the last electrical misses, then extraction and timing again
 $(LANE_STAMPS)/eco: FORCE | $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
 	@$(STAMP) $@ $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef) \
-		flow/imc_lane/eco.tcl flow/common/timing.tcl flow/common/area.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
+		flow/imc_lane/eco.tcl flow/imc_lane/sram_pin_diodes.txt flow/common/timing.tcl flow/common/area.tcl $(LANE_CONSTRAINTS) $(LANE_COMMON)
 
 $(LANE)/9_eco.odb: $(LANE_STAMPS)/eco
 	$(call lane_stage,flow/imc_lane/eco.tcl,9_eco)
