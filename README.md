@@ -46,8 +46,8 @@ Closed, with the run that shows it:
   equivalence, crossings and timing of every mode and corner;
 - the top `warthog_imc` is signed off: placed, clock-tree built, routed
   without router violations, repaired by a two-pass routed ECO and a last
-  fix stage by rule, and streamed to GDS (T10, on the partition of L7); its whole sign-off run ends in
-  SIGNOFF PASS, with equivalence against the synthesized netlist and the
+  fix stage by rule, and streamed to GDS (T10, on the partition of L7);
+  its whole sign-off run ends in SIGNOFF PASS, with equivalence against the synthesized netlist and the
   RTL, structure, crossings, placement, grid, routing, antenna, power
   (246.6 mW), IR (0.58%, 6.92 mV), DRC, LVS, gate-level simulation, corners,
   macros, mutants, clocks, electrical and the constraint checks, setup of
@@ -74,7 +74,7 @@ Closed, with the run that shows it:
   four gates read 200.1 to 207.7. It had failed at two SRAM pins, one at the
   top and one in each partition, now each with a diode beside the pin.
 
-Open, each with its figure in `signoff/pending`:
+Open (the first with its figure in `signoff/pending`; the second fails no check):
 
 - an update displaced by state loads waits until a command slot is free (424
   cycles seen in the bench), so the 5-cycle bound holds only for updates
@@ -85,8 +85,8 @@ Open, each with its figure in `signoff/pending`:
   streamed GDS has it (record of runs T6 and T7).
 
 Figures below come from the runs named in `runs/` (the partition's from
-the commit that adds run L7, the top's from the commit that adds run T10, the bench's from
-d1d4792).
+the commit that adds run L7, the top's from the commit that adds run T10,
+the bench's from d1d4792).
 
 ## Targets against results
 
