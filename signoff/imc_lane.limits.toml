@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 52% utilization on the routed database, upright at 1.5:1 (935.52 x 1406.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1316000

@@ -74,3 +74,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline at RTL freeze: the row of partitions, the centre column and the south strip (4675.68 x 1728.72 um);
+# an outline nearer 2.5:1 must fit the same area
+[[goal]]
+figure = "die_area_um2"
+max = 8090000
