@@ -16,6 +16,21 @@ The sizing parameter is ``TAPS``, the number of taps per phase. The design is
 built and signed off at ``TAPS = 2``. The reference model and the RTL accept 1
 to 3.
 
+The specification estimates about 88,000 cells as placed, 18,500 a partition
+and 14,000 of the top's own. ``TAPS = 2`` is set by the state word: each
+tuning state is one 128-bit word of 16-bit coefficients, and a tap is a 2 x 2
+matrix of four, so a word holds exactly two taps. As placed in runs L7 and
+T10 (``make size-report``, fill cells left out), a partition holds 31,230
+cells (3,001 flops, 5,348 buffers and delay cells, 412 antenna diodes and
+22,469 other cells) and the top 42,847 (3,198 flops, 16,166 buffers and delay
+cells, 1,773 diodes and 21,710 other cells), 167,767 in all with 11 SRAMs.
+The planned size is therefore about 31,000 cells a partition and 43,000 of
+the top's own, 167,000 in all. The logic at ``TAPS = 2`` alone is 1.4 times
+the estimate in a partition and 1.8 times at the top, where the average store
+and the combiner hold most of it. Buffers, delay cells and diodes add the
+rest: the broadcast spine's repeaters, the balancing of the sample tree
+(1,512 delay cells at the top), hold repair and antenna repair.
+
 Algorithm
 ---------
 
@@ -552,20 +567,44 @@ as 0.8% inside a partition and 0.8% in the top's grid. The partition's IR run
 is fed at the north ends of its TopMetal1 pins, where the top's current
 arrives.
 
-The partition's grid is Metal1 rails under TopMetal1 straps 10 um wide every
-40 um, 23 per net, so each net covers a quarter of the width. The straps run
-to the die's edges and are the partition's supply pins. The via stacks from
-the rails to TopMetal1 are 4 cuts wide (1.52 um), to leave the Metal2 to
-Metal4 tracks under the wide straps. Metal5 carries supply only over the
-SRAMs, one landing strap on each of the macro's supply pin lines (136 a
-macro), with via arrays down to the pins and up to the TopMetal1 straps that
-cross it. Metal5 straps over the rows, as first planned, stop the grid
-generator (PDN-0179, channels it cannot repair), and Metal5 straps on the
-rails would lay a via row across every vertical track. The TopMetal1 straps
-alone have 2.94 ohm each along the partition's height, 0.128 ohm for 23 in
+The partition's grid is Metal1 rails under TopMetal1 straps 16 um wide every
+40 um, 23 per net, so each net covers 40% of the width. No signal of the
+partition routes on TopMetal1, so its width costs no track. The straps run to
+the die's edges and are the partition's supply pins. The via stacks from the
+rails to TopMetal1 are 4 cuts wide (1.52 um), to leave the Metal2 to Metal4
+tracks under the wide straps. Metal5 carries a landing strap on each of an
+SRAM's supply pin lines (136 a macro), with via arrays down to the pins and up
+to the TopMetal1 straps that cross it, and ties across the rows: 2.8 um
+Metal5 straps every 25.2 um, alternately VDD and VSS, each joined to every
+TopMetal1 strap of its net by a TopVia1 array of 2 x 18 cuts. The ties share
+the current of the dense middle columns with their neighbours. They are drawn
+after the grid generator, because inside its grid Metal5 would be the next
+strap layer above the rails and parallel to them, so it takes every rail
+between two ties for an unconnected channel (PDN-0178) and stops when it
+cannot add straps there (PDN-0179). The ties take about 13% of the Metal5
+tracks, of which the partition's routing used 6.4% in run L7. A TopMetal1
+strap has 1.84 ohm along the partition's height, 0.080 ohm for 23 in
 parallel; fed from the north with a uniform load the drop is I·R/2, so the
-share of 0.8% (9.6 mV) allows about 150 mA a net in the straps before the vias
+share of 0.8% (9.6 mV) allows about 240 mA a net in the straps before the vias
 and rails.
+
+Hot spots
+~~~~~~~~~
+
+A hot spot is judged on the drop map of a level at 1.25 times the
+power-virus power, for each rail. The map is cut into tiles of 20 um, and a
+tile's drop is the worst drop of the cell pins in it. A tile is hot when its
+drop is at least 1.5 times the level's mean pin drop and at least a quarter
+of the level's share of the limit (12 mV for the partition and for the top's
+own grid, 24 mV flat). Hot tiles that touch form one hot spot. For each hot
+spot ``scripts/ir_hotspots.py`` gives its extent, its worst drop and its ratio
+to the level's mean, and the current of the via stacks and straps that feed
+it, from the per-segment currents of the same solution, each against the 99th
+percentile of the level. A via stack that carries well above the 99th
+percentile means that the spot is fed through too few vias, and a low strap
+current means that the straps are not the limit. ``make ir-hotspots`` runs
+it on the sign-off command's map of each level (scaled by 1.25) and on the
+flat map of ``scripts/flat_ir.sh``.
 
 The power-virus workload is the testbench run ``workload``: full-scale,
 sign-alternating samples on all lanes, a window of 2 cycles with adaptation

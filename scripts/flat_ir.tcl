@@ -76,7 +76,7 @@ proc feed_at {block net_name layer boxes} {
 
 # Solve a net and read back the voltage of every instance pin: {instance terminal x y volts}
 proc solve {net_name path} {
-  analyze_power_grid -net $net_name -voltage_file $path
+  analyze_power_grid -net $net_name -voltage_file $path -enable_em -em_outfile [file rootname $path]_current.csv
   set pins {}
   set stream [open $path]
   gets $stream header

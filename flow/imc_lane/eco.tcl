@@ -93,6 +93,55 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: $sram_diodes SRAM pin diodes"
 
+# Buffer the slow stages of the paths within 0.15 ns of setup, found with the routed parasitics: a
+# driver whose output slew exceeds 0.45 ns drives a long wire, so a buf_8 beside it takes its loads.
+# Buffer trees that placement built of single-drive buffers along an SRAM's pin edge need this.
+set setup_margin 0.15
+set slew_limit 0.45
+set stage_master [[ord::get_db] findMaster sg13g2_buf_8]
+set slow_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_sample] -corner slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
+  if {[$path_end check_role] eq "recovery"} {
+    continue
+  }
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![dict exists $slow_nets [$net getName]]} {
+      dict set slow_nets [$net getName] [list $net $iterm $slew [get_property $path_end slack]]
+    }
+  }
+}
+set stage_buffers 0
+dict for {name item} $slow_nets {
+  lassign $item net driver slew slack
+  set buffer [odb::dbInst_create $block $stage_master "slow_stage_buffer_[incr stage_buffers]"]
+  set far [odb::dbNet_create $block "[$buffer getName]_net"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $far
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation [expr {$x - [$stage_master getWidth] / 2}] [expr {$y - [$stage_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s/%s drives %s at %.3f ns on a path of %.3f ns slack: buffer %s beside it" \
+    [[$driver getInst] getName] [[$driver getMTerm] getName] $name $slew $slack [$buffer getName]]
+}
+puts "eco: $stage_buffers slow stages buffered"
+
 # Repair what is left, then legalize with every unchanged cell locked, so that only new and resized cells move.
 # The buffered SRAM outputs keep their extracted load in this session, so repair_design still counts them
 # and leaves them, since the SRAM drives them.

@@ -76,9 +76,12 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Repair setup, then hold, on the routed wires, with a second setup pass as at the tree
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-remove_rebuffer_chains
+# Repair setup, then hold, on the routed wires, with a second setup pass as at the tree. The first
+# pass may change a cell's footprint, since a single-drive gate on a long wire (an xnor2_1 at 1.1 ns
+# of slew on the tap bypass path) can only be sized up that way; the incremental route legalizes it.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Keep the pass's buffer chains: removing them took the tap bypass paths from -0.080 to -1.132 ns
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint \
   -sequence $::env(SETUP_SEQUENCE_UNBUFFERED) -verbose

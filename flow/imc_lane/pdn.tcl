@@ -19,13 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Metal5 stays for signals over the rows: pdngen cannot join Metal5 straps lying between the
-# rails (PDN-0179), and straps on the rails would put via rows across every vertical track.
-# Metal5 carries supply only over the SRAMs, below.
-
-# TopMetal1 carries the partition's current from the north edge to the south, so each net
-# gets a quarter of the width: 10 um straps every 40 um, the pattern centred on the core.
-set tm1_width 10.0
+# TopMetal1 carries the partition's current from the north edge to the south, and no signal
+# routes on it, so each net gets 16 um of every 40 um, the pattern centred on the core.
+set tm1_width 16.0
 set tm1_pitch 40.0
 set core_width [microns [$core dx]]
 set pair_width [expr {$tm1_pitch / 2 + $tm1_width}]
@@ -76,6 +72,112 @@ foreach sram [$block getInsts] {
 }
 
 pdngen
+
+# Tie the TopMetal1 straps together on Metal5 across the rows, one net every 25.2 um, with a
+# TopVia1 array at each crossing of a strap of its own net. These ties are added after pdngen:
+# in its grid, Metal5 would be the next strap layer above the Metal1 rails and parallel to
+# them, so pdngen takes every rail between two ties for an unconnected channel (PDN-0178) and
+# stops when it cannot repair them (PDN-0179).
+set tie_width 2.8
+set tie_step 25.2
+set tech [ord::get_db_tech]
+set metal5 [$tech findLayer Metal5]
+set units [$block getDbUnitsPerMicron]
+set reference ""
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] eq "Metal5" && [[$via getTopLayer] getName] eq "TopMetal1" && [$via hasParams]} {
+    set reference $via
+    break
+  }
+}
+if {$reference eq ""} {
+  error "pdn: pdngen made no Metal5 to TopMetal1 via to take the cut rules from"
+}
+
+# Size the tie via from the reference's cut rules, as many cuts as fit the tie and the strap.
+# pdngen pads one enclosure of the reference to centre its cuts, so the smaller of each pair is the rule.
+set params [$reference getViaParams]
+set bottom_enclosure [expr {min([$params getXBottomEnclosure], [$params getYBottomEnclosure])}]
+set top_enclosure [expr {min([$params getXTopEnclosure], [$params getYTopEnclosure])}]
+set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+foreach axis {X Y} {
+  $params set${axis}BottomEnclosure $bottom_enclosure
+  $params set${axis}TopEnclosure $top_enclosure
+}
+set cut_y [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+set cut_x [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+set rows [expr {int(($tie_width * $units - 2 * $enclosure + [$params getYCutSpacing]) / $cut_y)}]
+set columns [expr {int(($tm1_width * $units - 2 * $enclosure + [$params getXCutSpacing]) / $cut_x)}]
+$params setNumCutRows $rows
+$params setNumCutCols $columns
+set tie_via [odb::dbVia_create $block "tie_via5_6_${rows}x${columns}"]
+$tie_via setViaParams $params
+set via_box [$tie_via getBBox]
+if {[$via_box getDY] > $tie_width * $units || [$via_box getDX] > $tm1_width * $units} {
+  error "pdn: the tie via ([microns [$via_box getDX]] x [microns [$via_box getDY]] um) overhangs the tie or the strap"
+}
+
+# Collect the TopMetal1 straps of each net and the SRAMs with their halo
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1"} {
+        dict lappend straps $net_name [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+}
+set halo [expr {round($::env(SRAM_HALO) * $units)}]
+set keepouts {}
+foreach sram [$block getInsts] {
+  if {[$sram getMaster] eq $sram_master} {
+    set box [$sram getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Lay the ties between the SRAMs' keep-outs
+set half [expr {round($tie_width * $units / 2)}]
+set step [expr {round($tie_step * $units)}]
+set ties 0
+set tie_vias 0
+for {set y [expr {[$core yMin] + $step / 2}]} {$y + $half < [$core yMax]} {incr y $step} {
+  set net_name [lindex {VDD VSS} [expr {$ties % 2}]]
+  incr ties
+  set spans [list [list [$core xMin] [$core xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 kx1 ky0 ky1
+    if {$y + $half <= $ky0 || $y - $half >= $ky1} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$kx0 > $sx0} { lappend cut [list $sx0 [expr {min($sx1, $kx0)}]] }
+      if {$kx1 < $sx1} { lappend cut [list [expr {max($sx0, $kx1)}] $sx1] }
+    }
+    set spans $cut
+  }
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  foreach span $spans {
+    lassign $span sx0 sx1
+    set joined 0
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x0 x1 y0 y1
+      if {$x0 >= $sx0 && $x1 <= $sx1 && $y - $half >= $y0 && $y + $half <= $y1} {
+        odb::dbSBox_create $wire $tie_via [expr {($x0 + $x1) / 2}] $y STRIPE
+        incr joined
+      }
+    }
+    # A span that crosses no strap of its net would hang loose
+    if {$joined > 0} {
+      odb::dbSBox_create $wire $metal5 $sx0 [expr {$y - $half}] $sx1 [expr {$y + $half}] STRIPE
+      incr tie_vias $joined
+    }
+  }
+}
+puts "pdn: $ties Metal5 ties of $tie_width um every $tie_step um, $tie_vias TopVia1 arrays of ${rows} x ${columns} cuts"
 
 # Check each supply net
 foreach net {VDD VSS} {

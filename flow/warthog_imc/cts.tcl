@@ -93,7 +93,8 @@ set arrivals [lmap leaf [clock_leaf_arrivals $sample_root $inner_delays] {lindex
 puts [format "cts: clk_sample leaves arrive from %.3f to %.3f ns at the slow corner" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
-# Legalize the tree
+# Legalize the tree, its cells spread apart
+puts "cts: [spread_clock_tree] clock cells padded"
 detailed_placement
 report_utilization "after the trees"
 
@@ -120,12 +121,14 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
 unset_case_analysis $test_ports
 
 # Balance the sample tree again, since legalizing the repair moves its cells
+spread_clock_tree
 detailed_placement
 estimate_parasitics -placement
 for {set round 0} {$round < 2} {incr round} {
   balance_clock_leaves $sample_root $inner_delays $delay_stages $target 0.06
   estimate_parasitics -placement
 }
+spread_clock_tree
 detailed_placement
 estimate_parasitics -placement
 set arrivals [lmap leaf [clock_leaf_arrivals $sample_root $inner_delays] {lindex $leaf 1}]

@@ -74,6 +74,115 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# Reach the rows that pdngen leaves without a via stack. It ends the column's TopMetal1 straps at
+# the SRAMs' halo and then trims them back to their last via, so the last row under an upright
+# SRAM keeps a rail fed only from its far end, 170 um off beside SRAM 1, where its clock buffers
+# gather. Each strap end is carried over the rails of its net up to 12 um beyond it, where no
+# other TopMetal1 shape comes within 2 um, with a copy of the strap's nearest via stack.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set reach [database_units 12.0]
+set clearance [database_units 2.0]
+set enclosure [database_units 1.0]
+set tm1_shapes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm1} {
+        lappend tm1_shapes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set extended 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set stacks [dict create]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        dict lappend stacks "$x $y" $box
+      } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box getTechLayer] eq $tm1 && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+
+    # the strap's own via stacks down to the rails, by height
+    set own {}
+    dict for {key boxes} $stacks {
+      lassign $key vx vy
+      if {$vx != $x || $vy < $y0 || $vy > $y1} {
+        continue
+      }
+      foreach via_box $boxes {
+        set via [$via_box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+          lappend own $vy
+          break
+        }
+      }
+    }
+    if {[llength $own] == 0} {
+      continue
+    }
+    foreach end {north south} {
+      set nearest [expr {$end eq "north" ? [tcl::mathfunc::max {*}$own] : [tcl::mathfunc::min {*}$own]}]
+      set target ""
+      foreach rail $rails {
+        lassign $rail rx0 rx1 ry
+        if {$rx0 > $x0 || $rx1 < $x1} {
+          continue
+        }
+        if {$end eq "north" && $ry > $y1 - $enclosure && $ry <= $y1 + $reach && ($target eq "" || $ry > $target)} {
+          set target $ry
+        }
+        if {$end eq "south" && $ry < $y0 + $enclosure && $ry >= $y0 - $reach && ($target eq "" || $ry < $target)} {
+          set target $ry
+        }
+      }
+      if {$target eq "" || [lsearch -exact $own $target] >= 0} {
+        continue
+      }
+      set extension [expr {$end eq "north" ? [list $x0 $y1 $x1 [expr {$target + $enclosure}]] : [list $x0 [expr {$target - $enclosure}] $x1 $y0]}]
+      lassign $extension ex0 ey0 ex1 ey1
+      set clear 1
+      foreach shape $tm1_shapes {
+        lassign $shape shape_net sx0 sy0 sx1 sy1
+        if {$sx0 == $x0 && $sx1 == $x1 && $sy0 == $y0 && $sy1 == $y1} {
+          continue
+        }
+        if {$sx0 < $ex1 + $clearance && $sx1 > $ex0 - $clearance && $sy0 < $ey1 + $clearance && $sy1 > $ey0 - $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      odb::dbSBox_create $wire $tm1 $ex0 $ey0 $ex1 $ey1 STRIPE
+      foreach via_box [dict get $stacks "$x $nearest"] {
+        set via [$via_box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$via_box getTechVia]
+        }
+        odb::dbSBox_create $wire $via $x $target STRIPE
+      }
+      lappend tm1_shapes [list $net_name $ex0 $ey0 $ex1 $ey1]
+      incr extended
+    }
+  }
+}
+puts "power: $extended TopMetal1 strap ends carried to the rails beyond them"
+
 # Supply taps: five per rail on the northernmost TopMetal2 straps, evenly spaced along the north edge.
 set die [$block getDieArea]
 set die_width [microns [$die dx]]

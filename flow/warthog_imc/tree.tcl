@@ -190,3 +190,20 @@ proc liberty_clock_tree_delay {file} {
   }
   return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
 }
+
+# Pad every cell that drives a clock net by two sites on either side. The tree's buffers switch on every
+# edge, so padding keeps their current from gathering on a few rails where the tree is densest.
+proc spread_clock_tree {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend cells [$inst getName]
+        break
+      }
+    }
+  }
+  set_placement_padding -instances [get_cells [string map {[ \\[ ] \\]} $cells]] -left 2 -right 2
+  return [llength $cells]
+}
