@@ -13,7 +13,7 @@ export FLOW_HOME PDK_ROOT
 STAMP := flow/common/stamp.sh
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
-.PHONY: all ci FORCE
+.PHONY: all ci signoff FORCE
 all: lane-place
 
 # checks run on every landing
@@ -22,5 +22,11 @@ ci:
 
 FORCE:
 
+# every level rebuilt from a clean checkout, signed off, checked and handed off; hours, outside CI
+signoff:
+	bash scripts/make_signoff.sh
+
 include flow/imc_lane/rules.mk
 -include flow/warthog_imc/rules.mk
+include flow/handoff/rules.mk
+include flow/common/gds.mk

@@ -18,6 +18,10 @@ arguments = parser.parse_args()
 # SRAM layouts hold these empty placeholder cells
 allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 
+# Name the generated via cells after the design. Both levels' DEFs make cells such as VIA_Via1_XY, and a
+# merge of their layouts by name would keep one level's definition for both.
+via_prefix = f"{arguments.design}_VIA_"
+
 # Read the DEF over the LEFs, every layer through the kit's map. LEF paths are made absolute,
 # because KLayout counts relative ones from the DEF's folder and drops the vias it cannot find.
 options = db.LoadLayoutOptions()
@@ -28,7 +32,7 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = False
 config.produce_placement_blockages = False
 config.produce_regions = False
-config.via_cellname_prefix = "VIA_"
+config.via_cellname_prefix = via_prefix
 layout = db.Layout()
 layout.read(arguments.definition, options)
 print(f"stream: read {arguments.definition} with {len(arguments.lef)} LEFs")
@@ -39,7 +43,7 @@ if top is None:
 # Empty the cells that came from the LEFs, so that the layouts fill them. The first layout that holds
 # a cell fills it and later ones are skipped, since a partition's layout repeats the kit's cells.
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith(via_prefix):
         cell.clear()
         cell.ghost_cell = True
 merge_options = db.LoadLayoutOptions()

@@ -39,7 +39,7 @@ STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture early-top check-bist check-scan-top \
-  flat-timing sample-skew flat-ir check-layout check-antenna-strict FORCE
+  flat-timing sample-skew flat-ir ir-maps ir-hotspots check-pins size-report check-layout check-antenna-strict FORCE
 FORCE:
 
 # Stamps are refreshed on every run and change their date only when their inputs' content changes. Synthesis
@@ -200,6 +200,31 @@ sample-skew:
 
 flat-ir:
 	bash scripts/flat_ir.sh
+
+# pin order of both levels from their final DEFs, checked and written as tables into doc/
+PIN_RUN ?= $(error set PIN_RUN to the run that made the final DEFs)
+check-pins: $(TOP_BUILD)/final.odb $(BUILD)/imc_lane/9_eco.odb
+	python3 scripts/pin_order.py --run $(PIN_RUN) --out $(BUILD)/checks/pin_order_warthog_imc.rst $(TOP_BUILD)/final.def
+	python3 scripts/pin_order.py --run $(PIN_RUN) --out $(BUILD)/checks/pin_order_imc_lane.rst $(BUILD)/imc_lane/9_eco.def
+
+# cells as placed at each level and in total
+size-report: $(TOP_BUILD)/final.odb $(BUILD)/imc_lane/9_eco.odb
+	SIZE_LANE_DB=$(BUILD)/imc_lane/9_eco.odb SIZE_TOP_DB=$(TOP_BUILD)/final.odb openroad -no_init -no_splash -exit scripts/size_report.tcl
+
+# drop maps of each level's own grid at 1.25 times the workload's power, from the sign-off runs
+IR_RUN ?= $(error set IR_RUN to the runs of the sign-off maps, for example L8-T11)
+ir-maps:
+	@mkdir -p $(BUILD)/checks/ir_maps
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/imc_lane/ir/$$net.voltage.csv $(BUILD)/checks/ir_maps/imc_lane_$$net.png \
+	    --net $$net --scale 1.25 --full-mv 12 --title "IMC_LANE $(IR_RUN) $$net X1.25" || exit 1; \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/warthog_imc/ir/$$net.voltage.csv $(BUILD)/checks/ir_maps/warthog_imc_$$net.png \
+	    --net $$net --scale 1.25 --full-mv 12 --title "WARTHOG_IMC $(IR_RUN) $$net X1.25" || exit 1; \
+	done
+
+# hot spots by the rule of doc/plan.rst (Power), on both levels' sign-off maps and the flat map
+ir-hotspots:
+	bash scripts/ir_hotspots.sh $(BUILD)/checks/hotspots
 
 check-layout:
 	bash scripts/check_layout.sh

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-10}
+build=${BUILD:-build}
+run=${RUN:-make-signoff-$(git rev-parse --short HEAD)}
+log_dir=$build/make_signoff
+mkdir -p "$log_dir"
+summary=$log_dir/summary.txt
+: > "$summary"
+failed=0
+started=$SECONDS
+
+# Run one stage, time it and keep its verdict
+stage() {
+    local name=$1
+    shift
+    local begin=$SECONDS
+    echo "make_signoff: $name started, log $log_dir/$name.log"
+    "$@" > "$log_dir/$name.log" 2>&1
+    local status=$?
+    local minutes=$(( (SECONDS - begin + 30) / 60 ))
+    local verdict=PASS
+    [ $status -eq 0 ] || verdict="FAIL (exit $status)"
+    if [ "${name#signoff_}" != "$name" ]; then
+        verdict=$(grep -o "SIGNOFF [A-Z]*" "$log_dir/$name.log" | tail -n 1)
+        [ -n "$verdict" ] || verdict="no verdict (exit $status)"
+        [ "$verdict" = "SIGNOFF PASS" ] || status=1
+    fi
+    [ $status -eq 0 ] || failed=1
+    printf '%-28s %-22s %4d min\n' "$name" "$verdict" "$minutes" | tee -a "$summary"
+    return $status
+}
+
+# Flows of both levels to GDS, the ECO and fix stages included
+stage lane_flow make BUILD="$build" NUM_CORES="$threads" lane-views lane-gds
+stage signoff_imc_lane signoff run signoff/imc_lane.toml -j "$jobs"
+stage top_flow make BUILD="$build" TOP_THREADS="$threads" top-final top-gds top-picture
+stage signoff_warthog_imc signoff run signoff/warthog_imc.toml -j "$jobs"
+
+# The project's own checks on the final database
+stage four_state bash scripts/check_four_state.sh
+stage read_modify_write bash scripts/check_rmw.sh
+stage scan_lane make BUILD="$build" check-scan-lane
+stage scan_top make BUILD="$build" check-scan-top
+stage bist make BUILD="$build" check-bist
+stage flat_timing make BUILD="$build" flat-timing
+stage sample_skew make BUILD="$build" sample-skew
+stage flat_ir make BUILD="$build" flat-ir
+stage ir_hotspots make BUILD="$build" ir-hotspots
+stage layout make BUILD="$build" check-layout
+stage antenna_strict_lane make BUILD="$build" check-antenna-strict-lane
+stage antenna_strict make BUILD="$build" check-antenna-strict
+stage pin_order make BUILD="$build" PIN_RUN="$run" check-pins
+stage gds_cells make BUILD="$build" check-gds-cells
+stage size make BUILD="$build" size-report
+
+# Hand-off views, read back
+stage handoff make BUILD="$build" HANDOFF_RUN="$run" handoff
+stage handoff_read_back make BUILD="$build" check-handoff
+
+echo "make_signoff: summary, $(( (SECONDS - started + 30) / 60 )) minutes in all, $threads threads"
+cat "$summary"
+if [ $failed -ne 0 ]; then
+    echo "make_signoff: FAIL"
+    exit 1
+fi
+echo "make_signoff: PASS"
