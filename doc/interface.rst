@@ -179,6 +179,93 @@ fabric reset in a transfer    The request completes on the sample side and its
                               answer is dropped.
 ============================  ===================================================
 
+Tap read-modify-write
+---------------------
+
+Each lane applies an update to its tap word with one read-modify-write on its
+single-port tap SRAMs. The command is issued at edge X, reads at X+1, registers
+the read data at X+2, computes the new word at X+3 and writes it at X+4. The
+read-modify-write of one tap set therefore takes 3 cycles from read to write
+and 4 from issue to write, within the specification's limit of 5 cycles, and
+this holds for every update, whether it waited or not.
+
+An update is issued at the edge at which the lane samples its ``upd_`` beat 1
+when nothing else takes that edge. No command may issue one or three edges
+after another, so an update can also wait one edge for a free edge and is then
+written 5 edges after it arrives. The tap store gives a free edge first to a
+state load, then to a software access and last to an update (see the
+specification, section Memory command schedule), so loads and software
+accesses are never starved.
+
+Displaced updates
+~~~~~~~~~~~~~~~~~
+
+An update that finds a load, a software access or, behind a commit, an earlier
+update on its edge is displaced and waits. Its wait W, in edges from the edge
+that samples beat 1 to the edge that issues the update, is bounded by the N
+commands issued in that time:
+
+    W ≤ 2N + 1
+
+The first edge free for the update comes at most one edge after it arrives,
+and each command that takes a free edge moves the next one two edges on. The
+update is written 4 edges after it issues, so at most 2N + 5 edges after it
+arrives. These commands can go ahead of an update:
+
+=========================  ====================================================
+command                    how many go ahead
+=========================  ====================================================
+state load                 one for each change of ``tune_state`` that is
+                           issued; a newer change replaces a load not yet
+                           issued
+software access            one for each tap access that needs the SRAM: a read
+                           of word 0 or of a state word that the snapshot does
+                           not hold, and the write of the last word (the
+                           commit)
+update ahead of a commit   at most one, the update of the same state that was
+                           waiting when the commit arrived
+BIST                       none, because BIST discards a waiting update (see
+                           below)
+=========================  ====================================================
+
+A tuning state that changes on every edge makes a load request on every edge,
+so loads take every free edge (leaving every second one to a waiting software
+access) and an update waits until the changes stop. A change on every second
+edge does the same. For example, in the bench run ``tune_storm`` the state
+alternates on every edge for 100 edges and on every second edge for 100 more,
+and one update waits 204 edges behind 102 loads (the bound is 205) and is
+written 208 edges after it arrives. In the bench run ``slots`` the state
+changes on every edge while software reads taps, and an update waits 420
+edges behind 208 loads and 2 software accesses (the bound is 421) and is
+written 424 edges after it arrives.
+
+The wait stays short when ``tune_state`` changes at most once in 12 edges. The
+commands ahead of an update take free edges two apart from at most one edge
+after its arrival, so the first four of them issue within 7 edges of it. A
+load issues at most 4 edges after its request, so two loads among them would
+need requests less than 12 edges apart. Two software accesses cannot be among
+them either, because the top sends one access at a time and the next request
+reaches a lane at least 16 edges after the one before. With changes at least
+12 edges apart, an update therefore waits behind at most one load, one
+software access and one update ahead of a commit. It waits at most 7 edges
+and is written at most 11 edges after it arrives, or 5 and 9 edges when no
+commit to its state is waiting.
+
+While an update waits, its deltas c' and d' are held in the lane's pending
+register (``pend_c_q`` and ``pend_d_q`` in ``imc_tap_store``). A later update
+of the same state adds its deltas into that register, tap by tap, each sum
+saturated to 16 bits, and the merged update is written with one
+read-modify-write, so no delta is lost. Note that the saturation applies to
+the sum, so a merged update writes a different word from separate updates
+only when a sum passes the 16-bit range. An update that arrives behind a
+commit while the earlier update of its state still waits is kept in a
+register of its own (``later_c_q`` and ``later_d_q``) and moves to the pending
+register when the earlier update issues.
+
+A sample-domain reset and the start of BIST empty both registers, and the
+lanes ignore updates while BIST runs. BIST overwrites every tap word with
+zero in any case, so you must write the taps again after it.
+
 Partition ports
 ---------------
 

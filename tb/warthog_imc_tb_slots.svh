@@ -7,6 +7,9 @@
         localparam logic [31:0] STEP_SMALL = 32'h00009999;
         localparam logic [31:0] CTRL_ADAPT = 32'h00001013;
         localparam logic [31:0] CTRL_HOLD = 32'h00001011;
+        localparam int COMMIT_OFFSETS = 32;
+        localparam int SPACED_EDGES = 12;
+        localparam int SPACED_ACCESSES = 8;
 
         function automatic logic [7:0] other_state(input logic [7:0] state);
             return state == SLOT_A ? SLOT_B : SLOT_A;
@@ -81,6 +84,73 @@
             write_ctrl(CTRL_ADAPT);
         endtask
 
+        // Commit to the state of updates that two loads hold back, at offsets around the loads.
+        // The update waiting when the commit arrives is written first and the next one of its
+        // state waits behind the commit, so the commit's word must keep its invariants. A state
+        // change and back, then a fetch, come first to vary where the updates fall, and the commit
+        // starts 0 to 2 fabric cycles late because the two clocks line up every 4 sample edges.
+        task automatic commits_behind_loads();
+            tap_word_t  word;
+            logic       error;
+            logic [7:0] state;
+            int         lane;
+            for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+                lane = offset % LANES;
+                state = cur_state;
+                word = random_taps(8000);
+                $display("slots: commit behind loads, offset %0d of %0d, lane %0d", offset, COMMIT_OFFSETS, lane);
+                for (int w = 0; w < TAP_WORDS - 1; w++)
+                    write_ok(tap_addr(lane, state, w), word[32*w +: 32]);
+                set_tune(other_state(state));
+                set_tune(state);
+                wait_edges(offset % 8);
+                expect_read(tap_addr(lane, SLOT_C, 0), sram_tap[lane][SLOT_C][31:0], "fetch before a commit behind loads");
+                fork
+                    begin
+                        wait_fabric(offset % 3);
+                        commit_begin(lane, state, word);
+                        ahb_write(tap_addr(lane, state, TAP_WORDS - 1), word[32*(TAP_WORDS-1) +: 32], error);
+                        commit_end(lane, !error);
+                        if (error)
+                            fail("commit behind loads ended ERROR");
+                    end
+                    begin
+                        wait_edges(3 + offset / 8);
+                        set_tune(other_state(state));
+                        wait_edges(1);
+                        set_tune(state);
+                    end
+                join
+                wait_edges(20);
+                snapshot_taps_invariant(lane, state, "commit behind loads");
+            end
+            freeze_and_verify("commits behind loads");
+        endtask
+
+        // Change the state every SPACED_EDGES edges while fetches and commits reach every lane
+        task automatic spaced_changes();
+            logic stop;
+            $display("slots: state changes %0d edges apart, with fetches and commits", SPACED_EDGES);
+            stop = 1'b0;
+            fork
+                begin
+                    while (!stop) begin
+                        set_tune(other_state(tune_next));
+                        wait_edges(SPACED_EDGES - 1);
+                    end
+                end
+                begin
+                    for (int k = 0; k < SPACED_ACCESSES; k++) begin
+                        snapshot_taps_invariant(k % LANES, SLOT_A, "fetch between spaced changes");
+                        write_taps((k + 1) % LANES, SLOT_B, random_taps(8000));
+                    end
+                    stop = 1'b1;
+                end
+            join
+            wait_edges(SPACED_EDGES);
+            freeze_and_verify("spaced state changes");
+        endtask
+
         task automatic test_slots();
             avg_word_t avg;
             tap_word_t word;
@@ -90,7 +160,7 @@
             int        offset;
             logic [7:0] next;
             logic      stop;
-            max_edges = 30000;
+            max_edges = 45000;
 
             $display("slots: reset");
             power_on_reset(SLOT_A);
@@ -217,6 +287,10 @@
             $display("slots: %0d coefficients moved between the 16 read-backs", coefficients_moved);
             if (coefficients_moved < 16)
                 fail("nonzero steps hardly moved the taps, so their checks prove little");
+
+            // Hold updates back behind loads and commits, and between spaced state changes
+            commits_behind_loads();
+            spaced_changes();
 
             // Hold the taps and take them back into the model
             write_ctrl(CTRL_HOLD);
