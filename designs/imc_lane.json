@@ -61,7 +61,8 @@
       "+test=bist",
       "+test=resets",
       "+test=edges",
-      "+test=restart_commits"
+      "+test=restart_commits",
+      "+test=commit_order"
     ]
   },
   "spec": "doc/plan.rst",

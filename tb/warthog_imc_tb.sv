@@ -1421,6 +1421,7 @@ module warthog_imc_tb;
         `include "warthog_imc_tb_slots.svh"
         `include "warthog_imc_tb_bist.svh"
         `include "warthog_imc_tb_resets.svh"
+        `include "warthog_imc_tb_commits.svh"
 
     endclass
 
@@ -1620,6 +1621,8 @@ module warthog_imc_tb;
                 steps.test_slots();
             "restart_commits":
                 steps.test_restart_commits();
+            "commit_order":
+                steps.test_commit_order();
             "bist":
                 steps.test_bist();
             "resets":

@@ -10,6 +10,7 @@
 
         int bist_busy_start;
         int bist_event;
+        int bist_updates [LANES];
 
         // The end of BIST may load zero taps at any edge after the last poll that showed it busy
         function automatic void move_bist_event(input int lo, input int hi);
@@ -41,6 +42,13 @@
                 void'(push_tap_event(lane, '0, start_edge, FOREVER, bist_event));
             write_ok(ADDR_BIST, 32'h1);
             bist_running = 1'b1;
+
+            // Note the updates in the blocks captured up to the end of the write, which is after the start
+            if (delta_on) begin
+                wait_edges(LATENCY + 1);
+                for (int lane = 0; lane < LANES; lane++)
+                    bist_updates[lane] = delta_seen[lane];
+            end
             read_status(status, read_edge);
             if (status[1:0] != 2'b01)
                 fail($sformatf("STATUS 0x%08h after a BIST start, expected busy and not done", status));
@@ -140,6 +148,13 @@
             finish_bist(BIST_NEXT, done_edge);
             first_length = done_edge - start_edge;
             $display("bist: first run done after about %0d cycles", first_length);
+
+            // No command issues once BIST has started, so an update still on its way to the lanes is
+            // dropped and the filter keeps its taps until BIST ends
+            for (int lane = 0; lane < LANES; lane++)
+                if (delta_seen[lane] != bist_updates[lane])
+                    fail($sformatf("bist: lane %0d filters with %0d updates during BIST, %0d when BIST started",
+                                   lane, delta_seen[lane], bist_updates[lane]));
 
             // Every word reads zero and the filter runs on zero taps
             $display("bist: memories after BIST");

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Tap store unit test: main run and five runs that must fail
+# Tap store unit test: main run and seven runs that must fail
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/unit_lane/tap_store
+build=${BUILD_DIR:-$root/build/unit_lane/tap_store}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
@@ -70,6 +70,24 @@ if grep -q "change of bist_en" "$build/bist_access.log"; then
     echo "  assertion fired as expected"
 else
     echo "  assertion did not fire"
+    status=1
+fi
+
+echo "run: collars started two edges early, the entry check must fail"
+"$build/obj/sim" +early_collars +verilator+error+limit+100 > "$build/early_collars.log" 2>&1
+if grep -q "next to the first edge with A_BIST_EN high" "$build/early_collars.log"; then
+    echo "  check failed as expected"
+else
+    echo "  check did not fail"
+    status=1
+fi
+
+echo "run: later updates merged into the update ahead of a commit, the checks must fail"
+"$build/obj/sim" +merge_behind_commit +verilator+error+limit+100 > "$build/merge_behind_commit.log" 2>&1
+if grep -q "update ahead of the commit wrote more or less" "$build/merge_behind_commit.log"; then
+    echo "  checks failed as expected ($(grep -c '  FAIL' "$build/merge_behind_commit.log") failures)"
+else
+    echo "  checks did not fail"
     status=1
 fi
 

@@ -111,6 +111,7 @@ module tb_tap_store;
     int           edge_now = 0;
     int           errors = 0;
     int           later_takes = 0;
+    int           bist_enable_edge = -1;
     access_t      accesses [$];
     command_t     commands [$];
     answer_t      answers [$];
@@ -160,6 +161,9 @@ module tb_tap_store;
         end
         if (u_dut.later_take) begin
             later_takes++;
+        end
+        if (u_dut.bist_en[0] && bist_enable_edge < 0) begin
+            bist_enable_edge = edge_now;
         end
     end
 
@@ -525,14 +529,22 @@ module tb_tap_store;
         int later_before;
         $display("test: commit to the state of updates that each wait one edge");
         later_before = later_takes;
+        if ($test$plusargs("merge_behind_commit")) begin
+            $display("note: updates behind a commit merged into the one ahead of it to show that the checks catch it");
+            force u_dut.pend_merge = u_dut.port_update && u_dut.pend_full_q && !u_dut.pick_update
+                                     && (u_dut.upd_state == u_dut.pend_state_q);
+        end
         for (int offset = 0; offset < 4; offset++) begin
             for (int load_offset = -1; load_offset <= 1; load_offset++) begin
                 int base;
                 int arrival;
                 int commit_edge;
                 int updates_ahead;
+                int ahead_edge;
+                int index;
                 word_t value;
                 word_t expected;
+                word_t ahead_word;
                 delta_t c;
                 delta_t d;
 
@@ -542,6 +554,7 @@ module tb_tap_store;
                 for (int w = 0; w < 2 * TAPS - 1; w++) begin
                     write_word(9, w, value[32*w +: 32]);
                 end
+                ahead_word = sram_word(9);
                 base = edge_now + 4;
                 schedule_request(base, 1'b0, 12, 0, 32'd0);
                 for (int k = 0; k < 40; k++) begin
@@ -570,10 +583,30 @@ module tb_tap_store;
                 check(commit_edge >= 0 && commit_edge <= arrival + 6,
                       $sformatf("offset %0d: commit not issued within 6 edges of its request", offset));
                 check(updates_ahead <= 1, $sformatf("offset %0d: %0d updates went ahead of the commit", offset, updates_ahead));
+
+                // the update ahead of the commit holds the updates sampled up to the commit's edge, and no later one
+                if (updates_ahead == 1) begin
+                    ahead_edge = find_command(CMD_UPDATE, 9, arrival + 1);
+                    for (int k = 0; k < 40; k++) begin
+                        if (base + 2 + 2 * k <= arrival) begin
+                            ahead_word = apply_update(ahead_word, make_delta(k % 7 - 3), make_delta(5 - k % 11));
+                        end
+                    end
+                    index = find_write(9, ahead_edge + 4);
+                    check(index >= 0 && accesses[index].edge_number == ahead_edge + 4 && accesses[index].data == ahead_word,
+                          $sformatf("offset %0d, load at %0d: update ahead of the commit wrote more or less than the updates before it",
+                                    offset, load_offset));
+                    if (work_state_after[ahead_edge + 3] == 8'd9) begin
+                        check(work_after[ahead_edge + 3] == ahead_word,
+                              $sformatf("offset %0d, load at %0d: working registers took a later update ahead of the commit",
+                                        offset, load_offset));
+                    end
+                end
                 check(sram_word(9) == expected, $sformatf("offset %0d, load at %0d: SRAM word wrong after the commit", offset, load_offset));
                 check(!u_dut.pend_full_q, "pending register still full after the stream");
             end
         end
+        release u_dut.pend_merge;
         $display("  %0d updates held behind a commit while the update ahead of it waited", later_takes - later_before);
         check(later_takes > later_before, "no update arrived while the update ahead of a commit waited");
     endtask
@@ -847,6 +880,47 @@ module tb_tap_store;
         check(taps == '0, "reload after BIST does not give zero taps");
     endtask
 
+    task automatic test_bist_entry();
+        int start_edge;
+        int enable_edge;
+        int last_access;
+        int index;
+        word_t expected;
+        $display("test: BIST started on the edge after an update issues");
+        load_state(5);
+        expected = apply_update(sram_word(5), make_delta(21), make_delta(-13));
+        start_edge = edge_now + 8;
+        schedule_update(start_edge - 1, 5, make_delta(21), make_delta(-13));
+        bist_at[start_edge] = 1'b1;
+        bist_enable_edge = -1;
+        if ($test$plusargs("early_collars")) begin
+            $display("note: collars started two edges early to show that the entry check catches it");
+            wait_until_edge(start_edge);
+            force u_dut.collar_start_q = 1'b1;
+            wait_edges(1);
+            release u_dut.collar_start_q;
+        end
+        wait_until_edge(start_edge + 12);
+        enable_edge = bist_enable_edge;
+        last_access = -1;
+        foreach (accesses[i]) begin
+            if (accesses[i].edge_number >= start_edge - 4 && accesses[i].edge_number < start_edge + 12) begin
+                last_access = accesses[i].edge_number;
+            end
+        end
+        check(find_command(CMD_UPDATE, 5, start_edge - 1) == start_edge - 1, "update not issued on the edge before the start");
+        index = find_write(5, start_edge);
+        check(index >= 0 && accesses[index].edge_number == start_edge + 3 && accesses[index].data == expected,
+              "update in flight at the start not written 3 edges after it");
+        check(enable_edge > 0, "A_BIST_EN not seen high");
+        check(last_access >= 0 && last_access + 2 <= enable_edge,
+              $sformatf("access at edge %0d next to the first edge with A_BIST_EN high (%0d)", last_access, enable_edge));
+        $display("  last write at start + %0d, A_BIST_EN first sampled high at start + %0d", last_access - start_edge,
+                 enable_edge - start_edge);
+        wait_until_edge(start_edge + 2800);
+        check(mbist_done && mbist_fail == '0, "BIST with an update in flight did not pass");
+    endtask
+
     task automatic test_bist_fault();
         $display("test: BIST detects a stuck bit");
         bist_at[edge_now + 2] = 1'b1;
@@ -965,6 +1039,10 @@ module tb_tap_store;
 
         if ($test$plusargs("other_state")) begin
             test_other_state_meets_pending();
+        end else if ($test$plusargs("early_collars")) begin
+            test_bist_entry();
+        end else if ($test$plusargs("merge_behind_commit")) begin
+            test_commit_after_restart();
         end else if ($test$plusargs("late_load")) begin
             test_late_load();
         end else if ($test$plusargs("bist_access")) begin
@@ -987,6 +1065,7 @@ module tb_tap_store;
             test_software_port();
             test_random_traffic();
             test_bist();
+            test_bist_entry();
             test_bist_fault();
         end
 
