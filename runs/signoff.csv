@@ -4,19 +4,19 @@ imc_lane,bench_latency_cycles,6
 imc_lane,bench_samples_per_cycle,4
 imc_lane,bench_sustained_from_ns,3588.8
 imc_lane,bench_sustained_to_ns,18626.2
-imc_lane,cell_area_um2,475396
+imc_lane,cell_area_um2,477712
 imc_lane,core_area_um2,1.28666e+06
 imc_lane,die_area_um2,1.31549e+06
 imc_lane,excepted_endpoints,4
 imc_lane,exceptions,8
-imc_lane,hold_slack_ns,0.037787
+imc_lane,hold_slack_ns,0.012485
 imc_lane,max_delays_ns,7.5
 imc_lane,period_ns,7.5
-imc_lane,power_mw,46.1418
-imc_lane,setup_slack_ns,0.030239
+imc_lane,power_mw,46.2516
+imc_lane,setup_slack_ns,0.181529
 imc_lane,synth_cells,32370
 imc_lane,timed_endpoints,28307
-imc_lane,wire_length_um,1.67653e+06
+imc_lane,wire_length_um,1.69098e+06
 warthog_imc,bench_cycles,2000
 warthog_imc,bench_latency_cycles,6
 warthog_imc,bench_samples_per_cycle,4

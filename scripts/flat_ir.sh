@@ -8,7 +8,7 @@ usage() {
 usage: scripts/flat_ir.sh [options]
   --top-db FILE       top's database with its grid and placed cells (build/warthog_imc/final.odb)
   --top-power FILE    signoff's power table of the top, or assumed (build/signoff/warthog_imc/power/instances.tsv)
-  --lane-db FILE      partition's final database (build/imc_lane/9_eco.odb)
+  --lane-db FILE      partition's final database (build/imc_lane/9_grid.odb)
   --lane-power FILE   signoff's power table of the partition (build/signoff/imc_lane/power/instances.tsv)
   --config FILE       top's sign-off configuration with the supply taps (signoff/warthog_imc.toml)
   --scale FACTOR      times the power-virus power (1.25)
@@ -21,7 +21,7 @@ USAGE
 
 top_db=build/warthog_imc/final.odb
 top_power=build/signoff/warthog_imc/power/instances.tsv
-lane_db=build/imc_lane/9_eco.odb
+lane_db=build/imc_lane/9_grid.odb
 lane_power=build/signoff/imc_lane/power/instances.tsv
 config=signoff/warthog_imc.toml
 scale=1.25

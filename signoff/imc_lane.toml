@@ -3,7 +3,7 @@ design = "designs/imc_lane.json"
 
 [files]
 synth = "build/imc_lane/orfs/results/ihp-sg13g2/imc_lane/base/1_2_yosys.v"
-odb = "build/imc_lane/9_eco.odb"
+odb = "build/imc_lane/9_grid.odb"
 gds = "build/imc_lane/9_final.gds"
 
 [[macro]]

@@ -78,7 +78,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(LANE_FLOW_DIR)/fastroute.tcl
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
-export GROUTE_SLACK_FLOOR = -0.1
+# Detailed routing starts down to -0.2 ns: the routed ECO buffers each stage slower than 0.45 ns of slew
+# on the paths short of setup, which took the partition from -0.489 ns after routing to +0.138 ns (L8).
+export GROUTE_SLACK_FLOOR = -0.2
 
 # fill, without decap cells, which break M1.b
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -121,6 +121,20 @@ foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_sample] 
     }
   }
 }
+# Any other driver slower than 1.5 ns at slow gets the same buffer, well inside the 2.5 ns limit of the
+# cells' Liberty, since sign-off's extraction can give a long wire more than the routed estimate here.
+set electrical_limit 1.5
+foreach pin [get_pins -filter "direction == output" */*] {
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$slew <= $electrical_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $slow_nets [$net getName]]} {
+    dict set slow_nets [$net getName] [list $net $iterm $slew [get_property $pin slack_max]]
+  }
+}
 set stage_buffers 0
 dict for {name item} $slow_nets {
   lassign $item net driver slew slack

@@ -73,13 +73,16 @@ foreach sram [$block getInsts] {
 
 pdngen
 
-# Tie the TopMetal1 straps together on Metal5 across the rows, one net every 25.2 um, with a
+# Tie the TopMetal1 straps together on Metal5 across the rows, one net every seventh row, with a
 # TopVia1 array at each crossing of a strap of its own net. These ties are added after pdngen:
 # in its grid, Metal5 would be the next strap layer above the Metal1 rails and parallel to
 # them, so pdngen takes every rail between two ties for an unconnected channel (PDN-0178) and
-# stops when it cannot repair them (PDN-0179).
-set tie_width 2.8
-set tie_step 25.2
+# stops when it cannot repair them (PDN-0179). A tie runs along the middle of a row, 1.6 um
+# wide, because the rail via stacks under the other net's straps put Metal5 pads 1.26 um tall
+# on every rail, and a wider tie would short to them.
+set tie_width 1.6
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set tie_step [expr {7 * $row_height}]
 set tech [ord::get_db_tech]
 set metal5 [$tech findLayer Metal5]
 set units [$block getDbUnitsPerMicron]
@@ -117,19 +120,36 @@ if {[$via_box getDY] > $tie_width * $units || [$via_box getDX] > $tm1_width * $u
   error "pdn: the tie via ([microns [$via_box getDX]] x [microns [$via_box getDY]] um) overhangs the tie or the strap"
 }
 
-# Collect the TopMetal1 straps of each net and the SRAMs with their halo
+# Collect the TopMetal1 straps of each net, and as keep-outs the SRAMs with their halo and every
+# Metal5 shape that pdngen drew (the SRAMs' landing straps run past their halo), 0.5 um apart
 set straps [dict create VDD {} VSS {}]
+set clearance [expr {round(0.5 * $units)}]
+set keepouts {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1"} {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $metal5} {
+            lappend keepouts [list [expr {$x + [$box xMin] - $clearance}] [expr {$x + [$box xMax] + $clearance}] \
+              [expr {$y + [$box yMin] - $clearance}] [expr {$y + [$box yMax] + $clearance}]]
+          }
+        }
+      } elseif {[$sbox getTechLayer] eq $metal5} {
+        lappend keepouts [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}] \
+          [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
+      } elseif {[[$sbox getTechLayer] getName] eq "TopMetal1"} {
         dict lappend straps $net_name [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
       }
     }
   }
 }
 set halo [expr {round($::env(SRAM_HALO) * $units)}]
-set keepouts {}
 foreach sram [$block getInsts] {
   if {[$sram getMaster] eq $sram_master} {
     set box [$sram getBBox]
@@ -142,7 +162,7 @@ set half [expr {round($tie_width * $units / 2)}]
 set step [expr {round($tie_step * $units)}]
 set ties 0
 set tie_vias 0
-for {set y [expr {[$core yMin] + $step / 2}]} {$y + $half < [$core yMax]} {incr y $step} {
+for {set y [expr {[$core yMin] + round(3.5 * $row_height * $units)}]} {$y + $half < [$core yMax]} {incr y $step} {
   set net_name [lindex {VDD VSS} [expr {$ties % 2}]]
   incr ties
   set spans [list [list [$core xMin] [$core xMax]]]

@@ -23,7 +23,7 @@ LANE_COMMON := $(LANE_CONFIG) flow/common/open.tcl
 LANE_CONSTRAINTS = $(sort $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))*.sdc))
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gplace lane-place lane-cts lane-groute lane-route \
-	lane-eco lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane check-antenna-strict-lane
+	lane-eco lane-grid lane-gds lane-views lane-views-early ci-flow check-floorplan early-lane clean-lane check-antenna-strict-lane
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
@@ -33,6 +33,7 @@ lane-cts: $(LANE)/6_cts.odb
 lane-groute: $(LANE)/7_groute.odb
 lane-route: $(LANE)/8_route.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/8_route_$(corner).spef)
 lane-eco: $(LANE)/9_eco.odb $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE)/9_eco_$(corner).spef)
+lane-grid: $(LANE)/9_grid.odb
 lane-gds: $(LANE)/9_final.gds
 lane-views: $(LANE_VIEWS)/imc_lane.lef $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE_VIEWS)/imc_lane_$(corner).lib)
 lane-views-early: $(LANE_EARLY_VIEWS)/imc_lane.lef $(LANE_EARLY_VIEWS)/imc_lane_slow.lib $(LANE_EARLY_VIEWS)/imc_lane_fast.lib
@@ -131,15 +132,22 @@ $(LANE_STAMPS)/final_eco: FORCE | $(LANE)/9_eco.odb
 $(LANE)/9_eco_%.spef: $(LANE_STAMPS)/final_eco
 	$(call lane_stage,flow/imc_lane/report.tcl,9_final_$*,REPORT_STAGE=9_eco REPORT_CORNER=$* REPORT_SPEF=$(abspath $@))
 
+# grid clean-up on the routed database, special wires only, so the netlist and the views stay the ECO's
+$(LANE_STAMPS)/grid: FORCE | $(LANE)/9_eco.odb
+	@$(STAMP) $@ $(LANE)/9_eco.odb flow/imc_lane/grid_fix.tcl $(LANE_COMMON)
+
+$(LANE)/9_grid.odb: $(LANE_STAMPS)/grid
+	$(call lane_stage,flow/imc_lane/grid_fix.tcl,9_grid)
+
 # GDS from the final DEF and the kit's layouts
 LANE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LANE_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
-$(LANE_STAMPS)/gds: FORCE | $(LANE)/9_eco.odb
-	@$(STAMP) $@ $(LANE)/9_eco.def flow/common/stream.py -- $(LANE_PICTURE_LEFS) $(LANE_GDS_INPUTS)
+$(LANE_STAMPS)/gds: FORCE | $(LANE)/9_grid.odb
+	@$(STAMP) $@ $(LANE)/9_grid.def flow/common/stream.py -- $(LANE_PICTURE_LEFS) $(LANE_GDS_INPUTS)
 
 $(LANE)/9_final.gds: $(LANE_STAMPS)/gds
-	$(PYTHON_EXE) flow/common/stream.py imc_lane $(LANE)/9_eco.def $@ $(PLATFORM_DIR)/sg13g2.map \
+	$(PYTHON_EXE) flow/common/stream.py imc_lane $(LANE)/9_grid.def $@ $(PLATFORM_DIR)/sg13g2.map \
 		--lef $(LANE_PICTURE_LEFS) --gds $(LANE_GDS_INPUTS)
 
 # final abstract and timing models, one session a corner
