@@ -7,6 +7,9 @@
 #   own diffusion and leaves the partition's pin a short wire.
 # - Setup: on each path into clk_sample with less than 0.15 ns of slack at slow (setup_margin), a driver whose output
 #   slew exceeds 0.45 ns (slew_limit) drives a long wire; a buffer beside it takes its loads.
+# - Clock: a balancing delay cell whose output slew exceeds 0.5 ns at slow (clock_slew_limit) drives a long wire;
+#   a buffer beside it takes its loads.
+# - SRAM outputs that drive more than 38.4 fF, 60% of the macro's 64 fF limit: a buffer beside the pin.
 # - SRAM inputs listed in sram_pin_diodes.txt, whose inner wires the stricter antenna deck counts: a diode beside
 #   the pin.
 
@@ -190,6 +193,83 @@ dict for {name item} $slow_nets {
     [[$driver getInst] getName] [[$driver getMTerm] getName] $name $slew $slack [$buffer getName]]
 }
 puts "fix: $stage_buffers slow stages buffered"
+
+# Clock: a balancing delay cell whose output slew exceeds 0.5 ns at slow drives a long wire, and so delays its
+# branch beyond what the balancing chose (0.65 ns in one branch); a buffer beside it takes its loads. Other tree
+# cells stay as balanced, since a buffer there would make an early branch earlier.
+set clock_slew_limit 0.5
+set clock_buffers 0
+set clock_nets {}
+set queue [list [$block findNet clk_sample] [$block findNet clk_fabric]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set cell_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([regexp {^sg13g2_(buf|dlygate)} $cell_name] ||
+        ([string match sg13g2_slgcp* $cell_name] && [[$iterm getMTerm] getName] eq "CLK"))} {
+      foreach next [[$iterm getInst] getITerms] {
+        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+          lappend clock_nets [$next getNet]
+          lappend queue [$next getNet]
+        }
+      }
+    }
+  }
+}
+foreach net [lsort -unique $clock_nets] {
+  set driver [net_output_driver $net]
+  if {$driver eq "" || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "fix: no timing pin for [$inst getName]/[[$driver getMTerm] getName]"
+  }
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [insert_driver_buffer $net $driver "clock_slew_buffer_[incr clock_buffers]" $x $y]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts [format "fix: clock cell %s drives %s at %.3f ns: buffer %s beside it" [$inst getName] [$net getName] $slew [$buffer getName]]
+}
+puts "fix: $clock_buffers clock stages buffered"
+
+# SRAM outputs: a buffer 5 um outside the macro's nearest edge takes the loads of a pin over 38.4 fF, 60% of the
+# macro's 64 fF limit, since sign-off's extraction with the diodes gave one such pin 70 fF where this one gives less
+set sram_load_limit [expr {0.6 * 0.064e-12}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load [sta::Net_capacitance [get_nets -of_objects $pin] [sta::cmd_scene] max]
+    if {$load <= $sram_load_limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set step [database_units 5.0]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+    set buffer [insert_driver_buffer $net $iterm "sram_output_buffer_[incr sram_buffers]" $bx $by]
+    puts [format "fix: %s/%s drives %.1f fF: buffer %s beside it" [$inst getName] [[$iterm getMTerm] getName] \
+      [expr {$load * 1e15}] [$buffer getName]]
+  }
+}
+puts "fix: $sram_buffers SRAM outputs buffered"
 unset_case_analysis $test_ports
 
 # Legalize with every unchanged cell locked, so that only the new cells move
