@@ -19,17 +19,17 @@ to 3.
 The specification estimates about 88,000 cells as placed, 18,500 a partition
 and 14,000 of the top's own. ``TAPS = 2`` is set by the state word: each
 tuning state is one 128-bit word of 16-bit coefficients, and a tap is a 2 x 2
-matrix of four, so a word holds exactly two taps. As placed in runs L7 and
-T10 (``make size-report``, fill cells left out), a partition holds 31,230
-cells (3,001 flops, 5,348 buffers and delay cells, 412 antenna diodes and
-22,469 other cells) and the top 42,847 (3,198 flops, 16,166 buffers and delay
-cells, 1,773 diodes and 21,710 other cells), 167,767 in all with 11 SRAMs.
-The planned size is therefore about 31,000 cells a partition and 43,000 of
-the top's own, 167,000 in all. The logic at ``TAPS = 2`` alone is 1.4 times
+matrix of four, so a word holds exactly two taps. As placed in runs L8 and
+T11 (``make size-report``, fill cells left out), a partition holds 31,449
+cells (3,001 flops, 5,560 buffers and delay cells, 428 antenna diodes and
+22,460 other cells) and the top 42,532 (3,198 flops, 15,890 buffers and delay
+cells, 1,734 diodes and 21,710 other cells), 168,328 in all with 11 SRAMs.
+The planned size is therefore about 31,500 cells a partition and 42,500 of
+the top's own, 168,000 in all. The logic at ``TAPS = 2`` alone is 1.4 times
 the estimate in a partition and 1.8 times at the top, where the average store
 and the combiner hold most of it. Buffers, delay cells and diodes add the
-rest: the broadcast spine's repeaters, the balancing of the sample tree
-(1,512 delay cells at the top), hold repair and antenna repair.
+rest: the broadcast spine's repeaters, the balancing of the sample tree, hold
+repair and antenna repair.
 
 Algorithm
 ---------
@@ -540,7 +540,13 @@ middle of the column, which reaches the strip.
 
 Final outlines. The partition's outline is 935.52 × 1406.16 um. The top's is
 4675.68 × 1728.72 um (2.70:1, against the planned 2.5:1, because of the
-column's width). The supply taps stand on TopMetal2 at x = 468, 1403, 2338,
+column's width). Two floorplans at 2.50:1 within the same area were tried at
+placement and global route (runs A1 and A2). The column is then 635.5 um,
+narrower than an average SRAM is long (784.48 um), so all three SRAMs stand
+upright in it and split the column's logic, which spills into the strip as in
+T1. Both overflowed four to six times more than T10's floorplan, and T10's
+column at 2.5:1 needs 8.74 mm2, 8% over the area goal. The outline stays at
+2.70:1, listed as ``top_aspect`` in ``signoff/pending``. The supply taps stand on TopMetal2 at x = 468, 1403, 2338,
 3273 and 4208 um, at y = 1709.1 um for VDD and y = 1679.1 um for VSS. The
 flow computes these figures from the partition's abstract and the synthesized
 area at every run.
@@ -605,6 +611,15 @@ percentile means that the spot is fed through too few vias, and a low strap
 current means that the straps are not the limit. ``make ir-hotspots`` runs
 it on the sign-off command's map of each level (scaled by 1.25) and on the
 flat map of ``scripts/flat_ir.sh``.
+
+The rule found one hot spot in the partition, its south middle, where the
+TopMetal1 straps carry the dense middle columns' current (run L8 widened them
+and added the Metal5 ties), and one at the top, on the last row under average
+SRAM 1: pdngen ends the column's TopMetal1 straps at an SRAM's halo and trims
+them back to their last via, one row short, and the sample tree's buffers had
+gathered at the far end of that row's rail. The top's grid script now carries
+each strap end over the rails of its net up to 12 um beyond it, and the clock
+tree's cells are placed with two sites of padding on either side (run T11).
 
 The power-virus workload is the testbench run ``workload``: full-scale,
 sign-alternating samples on all lanes, a window of 2 cycles with adaptation

@@ -95,7 +95,7 @@ The project's own checks on the final netlists:
 - BIST from AHB-Lite on all 11 SRAMs (``make check-bist``): pass;
 - flat IR at 1.25 times the measured power (``make flat-ir``): 6.49 mV on VDD
   and 8.48 mV on VSS against 24 mV: pass; the maps are
-  ``doc/images/flat_ir_VDD.png`` and ``doc/images/flat_ir_VSS.png``.
+  ``doc/images/flat_ir_VDD_T10.png`` and ``doc/images/flat_ir_VSS_T10.png`` (T10's maps, which replaced T8's).
 
 
 Run T9: a diode at an SRAM pin, and the stricter antenna deck

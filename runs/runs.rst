@@ -1,26 +1,40 @@
 Runs
 ====
 
-Each run names the commit that holds its flow and its record. Figures are the run's own extraction at the slow corner for setup and the fast corner for hold; '..' marks a figure the run did not reach.
+Each run names the commit that holds its flow and its record; a failed try inside a record (a letter after the run) is on the flow that its record describes. Figures are the run's own extraction, setup at the slow corner and hold at the fast corner; '..' marks a figure the run did not reach. A1, A2 and T11a are placement and global-route trials in folders of their own.
 
-===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ===================================================
-run  commit   level     stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  result
-===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ===================================================
-L1   49d4060  imc_lane  placement  -1.957    -525.08   ..         ..        ..   437,309     lane_id mux into first multiplier stage
-L2   fe55aa0  imc_lane  placement  -0.347    -0.69     ..         ..        ..   421,465     within 5% of the period
-L3   85b396f  imc_lane  route      -0.422    ..        +0.020     0         0    465,760     routed clean; BIST data and SRAM pin slew
-L4   a0cc295  imc_lane  route      +0.018    0         +0.045     0         0    475,073     met; SRAM pin slew and load
-T1   3f4f269  top       groute     ..        ..        ..         10,467    ..   ..          plan's column too narrow
-T2   bc9606c  top       groute     -1.147    -45.8     ..         2,750     ..   413,000     widened column; average update depth
-T3   8e9eecc  top       placement  -0.275    -0.449    ..         ..        ..   ..          re-timed average update; within 5%
-L5   e8c391f  imc_lane  ECO        +0.030    0         +0.038     0         0    475,168     whole sign-off run; SRAM pins still open
-T4   e8c391f  top       groute     -1.229    -3.4      ..         125       ..   ..          scan chains; SRAMs back to back; tree trial 1.37 ns
-L6   68b9492  imc_lane  ECO        +0.029    0         +0.038     0         0    475,391     SRAM pins buffered; SIGNOFF PASS
-T5   80b84f3  top       ECO        -0.376    -0.642    +0.047     0         ..   ..          SRAMs facing the middle; tree balanced; routed
-T6   c20b5bb  top       ECO        -0.091    -0.093    +0.042     0         0    642,289     chains after lanes; two-pass ECO; whole run
-T7   eedbd30  top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
-T8   5f42f89  top       fix        +0.155    0         +0.052     0         0    636,842     antenna buffer, 7 slow stages; SIGNOFF PASS
-T9   c4eda55  top       fix        +0.155    0         +0.054     0         0    636,847     SRAM pin diode; SIGNOFF PASS
-L7   8ea9f14  imc_lane  ECO        +0.030    0         +0.038     0         0    475,396     SRAM pin diode; SIGNOFF PASS
-T10  8ea9f14  top       fix        +0.155    0         +0.054     0         0    636,847     rebuilt on L7; SIGNOFF PASS
-===  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ===================================================
+====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
+run   commit   level     stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  result
+====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
+L1    49d4060  imc_lane  placement  -1.957    -525.08   ..         ..        ..   437,309     lane_id mux into first multiplier stage
+L2    fe55aa0  imc_lane  placement  -0.347    -0.69     ..         ..        ..   421,465     within 5% of the period
+L3    85b396f  imc_lane  route      -0.422    ..        +0.020     0         0    465,760     routed clean; BIST data and SRAM pin slew
+L4    a0cc295  imc_lane  route      +0.018    0         +0.045     0         0    475,073     met; SRAM pin slew and load
+T1    3f4f269  top       groute     ..        ..        ..         10,467    ..   ..          plan's column too narrow
+T2    bc9606c  top       groute     -1.147    -45.8     ..         2,750     ..   413,000     widened column; average update depth
+T3    8e9eecc  top       placement  -0.275    -0.449    ..         ..        ..   ..          re-timed average update; within 5%
+L5    e8c391f  imc_lane  ECO        +0.030    0         +0.038     0         0    475,168     whole sign-off run; SRAM pins still open
+T4    e8c391f  top       groute     -1.229    -3.4      ..         125       ..   ..          scan chains; SRAMs back to back; tree trial 1.37 ns
+L6    68b9492  imc_lane  ECO        +0.029    0         +0.038     0         0    475,391     SRAM pins buffered; SIGNOFF PASS
+T5    80b84f3  top       ECO        -0.376    -0.642    +0.047     0         ..   ..          SRAMs facing the middle; tree balanced; routed
+T6    c20b5bb  top       ECO        -0.091    -0.093    +0.042     0         0    642,289     chains after lanes; two-pass ECO; whole run
+T7    eedbd30  top       ECO        -0.053    -0.053    +0.052     0         0    636,729     second pass without balancing; SIGNOFF OPEN
+T8    5f42f89  top       fix        +0.155    0         +0.052     0         0    636,842     antenna buffer, 7 slow stages; SIGNOFF PASS
+T9    c4eda55  top       fix        +0.155    0         +0.054     0         0    636,847     SRAM pin diode; SIGNOFF PASS
+L7    8ea9f14  imc_lane  ECO        +0.030    0         +0.038     0         0    475,396     SRAM pin diode; SIGNOFF PASS
+T10   8ea9f14  top       fix        +0.155    0         +0.054     0         0    636,847     rebuilt on L7; SIGNOFF PASS
+T11a  d4f5993  top       groute     -0.294    -4.212    ..         0         ..   ..          trial on L7's views: grid reaches the rows under the SRAMs, clock cells padded
+L8a   65cb9f9  imc_lane  groute     -0.223    -0.604    ..         0         ..   ..          16 um straps, 2.8 um ties; xnor2_1 on a long wire
+L8b   65cb9f9  imc_lane  groute     -0.183    -0.289    ..         0         ..   ..          footprint change allowed; removed buffer chains cost 1 ns
+L8c   65cb9f9  imc_lane  route      -0.489    -4.091    +0.018     0         ..   ..          buffer chains kept; buf_1 chain on tap SRAM 1's BIST data
+L8d   65cb9f9  imc_lane  ECO        +0.138    0         +0.018     0         LVS  ..          ECO buffers slow stages; 2.8 um ties short VDD to VSS
+L8e   65cb9f9  imc_lane  groute     -0.141    -0.141    ..         0         ..   ..          ties 1.6 um in the row middle; one nand3_1 at 1.35 ns
+L8f   65cb9f9  imc_lane  ECO        +0.181    0         +0.013     0         ..   ..          groute floor -0.2 ns; one net at 2.75 ns of slew
+L8g   65cb9f9  imc_lane  ECO        +0.182    0         +0.013     0         139  477,712     drivers over 1.5 ns buffered; TV1 and M5 at SRAM 0's halo
+L8    65cb9f9  imc_lane  grid       +0.182    0         +0.012     0         0    477,712     grid clean-up stage; SIGNOFF PASS, hot spot cleared
+A1    d4f5993  top       groute     +0.059    0         ..         12,658    ..   ..          2.50:1, SRAM 2 upright on the column's south end; not adopted
+A2    d4f5993  top       groute     -0.304    -0.361    ..         16,832    ..   ..          2.50:1, SRAMs 0 and 1 on the south end; not adopted
+G1    dc7ade5  both      GDS        ..        ..        ..         ..        0    ..          unique via cell names; merged-layout cut is the tool's
+T11b  5967bd1  top       fix        +0.011    0         +0.035     0         ..   ..          clock rule at 0.4 ns: skew 0.736 ns; SRAM output 70 fF
+T11   5967bd1  top       fix        +0.046    0         +0.051     0         0    632,525     on L8; SIGNOFF PASS; SRAM 1 hot spot cleared; flat -0.019
+====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
