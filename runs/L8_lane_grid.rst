@@ -93,7 +93,7 @@ so the netlist, the SPEF and the views stay those of the ECO.
 
 ``signoff run signoff/imc_lane.toml -j 6 --record`` on L8 ends in SIGNOFF
 PASS, 29 checks: setup +0.182 ns, hold +0.012 ns, power 46.25 mW, IR 2.26 mV
-on VDD and 2.15 mV on VSS at the workload's power, DRC with the extra rule
+on VDD and 2.16 mV on VSS at the workload's power, DRC with the extra rule
 groups in 1,268 s. The stricter antenna deck (``make
 check-antenna-strict-lane``, run on L8g's GDS, which differs from L8's only in
 those 39 supply via stacks) passes: 5 gates between 200 and 220, the worst

@@ -98,7 +98,9 @@ the strip is the farthest place from the north taps, and its north rows hold
 the spine's long-wire buffers and the scan buffers of the capture registers.
 Their via stacks carry 1.0 to 1.1 times the 99th percentile and their straps
 about half of it, so the feed is not the limit there; no strap was added in
-the strip, so as to keep the spine's tracks. These two stay open.
+the strip, so as to keep the spine's tracks. These two stay open, with a third
+that the lower mean brings in: two tiles under lane 1 at (1280, 280) um,
+5.77 mV, exactly 1.50 times the mean.
 
 Sign-off and own checks
 -----------------------
@@ -130,7 +132,14 @@ The project's own checks on T11's final netlists and database:
   pin order of both levels, shared GDS cell names, the hand-off views read
   back (30 files): pass;
 - flat IR at 1.25 times the measured power: 6.00 mV on VDD and 6.57 mV on VSS
-  against 24 mV (8.48 mV in T10).
+  against 24 mV (8.48 mV in T10);
+- the stricter copy of the kit's antenna deck on the merged top (``make
+  check-antenna-strict``): 9 gates between 200 and 220 stand, the worst
+  210.8, none over 220: pass.
+
+``signoff run signoff/imc_lane.toml --release`` on L8 (its own output folder)
+ends in SIGNOFF PASS, 30 checks; a release run of over 10,000 cells leaves out
+the kit's extra rule groups.
 
 Maps: ``doc/images/ir_warthog_imc_*_T11.png``, ``ir_imc_lane_*_L8.png`` and
 ``flat_ir_*_T11.png``, beside T10's and L7's.

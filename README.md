@@ -10,26 +10,27 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed warthog_imc top, run T10](doc/images/top_routed.png)
+![routed warthog_imc top, run T11](doc/images/top_routed.png)
 
-The routed top (run T10, drawn by `make top-picture`): four partitions in a row along the north edge, the
+The routed top (run T11, drawn by `make top-picture`): four partitions in a row along the north edge, the
 centre column between lanes 1 and 2 with its three average SRAMs facing the
 column's middle, and the south strip; Metal5 in red, Metal4 in orange, Metal3
 in green, Metal2 in blue. The routed partition is in
-`doc/images/lane_routed.png` (run L4). The flat IR maps at 1.25 times the
-measured power, drawn by `make flat-ir` (run T10), are
-`doc/images/flat_ir_VDD.png` and `doc/images/flat_ir_VSS.png`.
+`doc/images/lane_routed.png` (run L4). The IR maps at 1.25 times the
+measured power, of each level's own grid (`make ir-maps`) and flat (`make
+flat-ir`), are in `doc/images/` with their run in the name: `ir_imc_lane_*_L8`,
+`ir_warthog_imc_*_T11` and `flat_ir_*_T11` after the hot-spot work, beside
+`*_L7` and `*_T10` before it.
 
 ## Status
 
 Both levels end their whole `signoff run` in **SIGNOFF PASS**: the partition
-`imc_lane` in run L7 and the top `warthog_imc` in run T10. What stays open is
-listed below and in `signoff/pending`: the project's own checks that miss,
-and the weaknesses that `signoff` does not judge.
-
-RTL freeze is declared at commit 8e9eecc, the last change to `rtl/`. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message.
+`imc_lane` in run L8 and the top `warthog_imc` in run T11, built on L8's
+routed views. This is the database that is handed off: sign-off's setup and hold
+are met in every mode on the same database that meets the IR limit, but the
+project's own flat timing across the hierarchy misses by 0.019 ns on one path
+(open, below). Each figure names its run; L8 is on the flow of commit 65cb9f9
+and T11 on that of commit 5967bd1.
 
 Closed, with the run that shows it:
 
@@ -38,79 +39,134 @@ Closed, with the run that shows it:
   (`model/convergence.py`);
 - the testbench: the runs pass on the RTL and on both levels' netlists;
   coverage is 98.4% of lines and 96.5% of branches in the partition and
-  98.5% and 96.7% at the top; mutants are caught 27 of 30 and 14 of 20 in
-  the partition and 29 of 30 and 18 of 20 at the top;
-- the partition `imc_lane` is signed off: its whole sign-off run (L7) ends
-  in SIGNOFF PASS, with DRC, LVS, power (46.1 mW), IR drop (0.27%, fed at
-  the north ends of its TopMetal1 stripes), gate-level simulation,
-  equivalence, crossings and timing of every mode and corner;
-- the top `warthog_imc` is signed off: placed, clock-tree built, routed
-  without router violations, repaired by a two-pass routed ECO and a last
-  fix stage by rule, and streamed to GDS (T10, on the partition of L7);
-  its whole sign-off run ends in SIGNOFF PASS, with equivalence against the synthesized netlist and the
-  RTL, structure, crossings, placement, grid, routing, antenna, power
-  (246.6 mW), IR (0.58%, 6.92 mV), DRC, LVS, gate-level simulation, corners,
-  macros, mutants, clocks, electrical and the constraint checks, setup of
-  every mode and corner (+0.155 ns at slow) and every hold (+0.054 ns at
-  fast). The top's DRC leaves out the kit's extra rule groups, as a
-  release run of over 10,000 cells does: flat over the whole top their
-  well and latch-up groups had not ended after 146 minutes (T5); the
-  partition's runs keep them;
-- the project's own checks on the final netlists (T10): flat timing across
-  the hierarchy in every mode at slow and fast (setup +0.011 ns at slow,
-  hold +0.033 ns at fast, `make flat-timing`), scan shift through the
-  top's eight chains of 1,900 flops (`make check-scan-top`), BIST from
-  AHB-Lite on all 11 SRAMs (`make check-bist`), sample-domain skew across
-  the hierarchy (0.573 ns at slow, 0.287 ns at fast, against 0.6 ns,
-  `make sample-skew`), flat IR at 1.25 times the measured power (8.48 mV
-  against 24 mV, `make flat-ir`), the four-state run
-  after reset (`scripts/check_four_state.sh`), the read-modify-write bound
-  for updates not displaced (`scripts/check_rmw.sh`), the layout check
-  (51.41%, channels 24.48 um, `make check-layout`), and the stricter copy
-  of the kit's antenna deck, which `signoff` does not run, over the merged
-  GDS with the SRAMs' and partitions' inner wires (`make
-  check-antenna-strict`, T10, and `make check-antenna-strict-lane`, L7): no
-  gate above 220 (a ratio up to 220 against the limit of 200 may stand);
-  four gates read 200.1 to 207.7. It had failed at two SRAM pins, one at the
-  top and one in each partition, now each with a diode beside the pin.
+  98.5% and 96.7% at the top; mutants
+  are caught 27 of 30 and 18 of 20 in the partition and 29 of 30 and 18 of 20
+  at the top (L8, T11). The survivors change nothing at the ports in the
+  specified modes: the filter's output register reloading while `lane_valid`
+  is low, two registers losing their asynchronous reset (the specified reset
+  clears them on its first edge), saturation of a merged update sum that no
+  input can reach, and one average SRAM's `A_BIST_EN` falling an edge later
+  while both ports are idle. Three more act only when an update arrives
+  behind a commit while the earlier update still waits, or when BIST starts
+  on the edge after a write; the bench does not reach those cases, and the
+  tap store's unit test (`tests/unit/tap_store/run.sh`) kills them;
+- the partition `imc_lane` is signed off (L8): SIGNOFF PASS with DRC (extra
+  rule groups on), LVS, power (46.25 mW), IR drop (2.26 mV, 0.19%),
+  gate-level simulation, equivalence, crossings and timing of every mode and
+  corner (setup +0.182 ns, hold +0.012 ns);
+- the top `warthog_imc` is signed off (T11): placed, clock-tree built, routed, repaired by a two-pass routed ECO and
+  a last fix stage by rule, and streamed to GDS on L8's views; SIGNOFF PASS
+  with equivalence, structure, crossings, placement, grid, routing, antenna,
+  power (246.81 mW), IR (5.40 mV, 0.45%), DRC, LVS, gate-level simulation,
+  corners, macros, mutants, clocks, electrical, the constraint checks, setup
+  of every mode and corner (+0.046 ns at slow) and every hold (+0.051 ns at
+  fast). The top's DRC leaves out the kit's extra rule groups, as a release
+  run of over 10,000 cells does (flat over the whole top their well and
+  latch-up groups had not ended after 146 minutes, T5); the partition's runs
+  keep them;
+- hot spots: the rule of `doc/plan.rst` (Power) finds one in each partition's
+  south middle (4.04 mV at 1.25 times, L7) and one at the top, the last row
+  under average SRAM 1 where the sample tree's buffers gathered on a rail fed
+  from one end (8.65 mV, T10). Both are cleared: the partition's to 2.83 mV (16 um TopMetal1 straps and Metal5 ties, L8),
+  the top's to 4.63 mV (the grid now reaches that row, and the clock cells are
+  padded, T11) (table below and
+  `runs/T11_top_hot_spots.rst`);
+- the project's own checks on the final databases (L8, T11): sample-domain skew across the hierarchy
+  0.580 ns at slow and 0.347 ns at fast against 0.6 ns (`make sample-skew`),
+  scan shift through the top's eight chains of 1,900 flops and the
+  partition's eight (`make check-scan-top`, `make check-scan-lane`), BIST from
+  AHB-Lite on all 11 SRAMs (`make check-bist`, `doc/bist_result.txt`), flat IR
+  at 1.25 times the measured power (6.57 mV against 24 mV, `make flat-ir`), the
+  four-state run after reset, the layout check (51.61%, channels 24.48 um),
+  the stricter copy of the kit's antenna deck on the partition's GDS (`make
+  check-antenna-strict-lane`: none over 220, five gates from 201.8 to 210.8)
+  and on the merged top (`make check-antenna-strict`: none over 220, nine
+  gates from 200.1 to 210.8), and flat timing across the hierarchy in every mode at fast and in
+  shift at slow (every hold met, the worst +0.012 ns);
+- the read-modify-write of one tap set takes 3 cycles from read to write and
+  4 from issue, for every update, displaced or not (`scripts/check_rmw.sh`).
+  An update that a state load, a software access or, behind a commit, an
+  earlier update displaces first waits for a free command edge: that wait is
+  arbitration, which serves loads and software first so that neither is
+  starved, and it stays within 2N + 1 edges of the N commands that go ahead
+  (`doc/interface.rst`, Tap read-modify-write). When the tuning state changes
+  on every edge the update waits as long as the changes last: 424 cycles from
+  arrival to write in bench `slots` and 208 in `tune_storm`. With changes at
+  least 12 edges apart an update is written at most 11 cycles after it
+  arrives; the longest wait seen there is 4 edges;
+- the hand-off views of both levels (`make handoff`, read back by `make
+  check-handoff`), the pin order of both levels (`doc/pin_order_*.rst`,
+  checked by `scripts/pin_order.py`), and the BIST result on the final
+  netlists (`doc/bist_result.txt`);
+- cell names: the top's and the partition's GDS define every shared cell name
+  alike (`make check-gds-cells`), and the writer names its via cells after
+  the level.
 
-Open (the first with its figure in `signoff/pending`; the second fails no check):
+Open (in `signoff/pending`):
 
-- an update displaced by state loads waits until a command slot is free (424
-  cycles seen in the bench), so the 5-cycle bound holds only for updates
-  that are not displaced;
-- not a failing check, but not resolved: with the extra rule groups on (T5),
-  the maximal group marked M4.d at two via stacks inside partitions 0 and 3
-  of the sign-off's merged layout, where the stack was missing; the
-  streamed GDS has it (record of runs T6 and T7).
-
-Figures below come from the runs named in `runs/` (the partition's from
-the commit that adds run L7, the top's from the commit that adds run T10,
-the bench's from d1d4792).
+- `flat_timing`: flat across the hierarchy, func and bist at slow miss by
+  0.019 ns on one top path, `adc_valid` into the cloned clock gate of
+  `u_adc_capture`; its input delay counts from `u_lane0`'s `in_guard`
+  register, whose clock arrives later flat than the partition's timing model
+  gives, and the input carries a 0.63 ns hold delay cell. Sign-off, which
+  times the top on the partition's views, has it met;
+- `ir_hotspots_strip`: by the plan's rule three hot spots stay on the top's
+  VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03 and
+  5.77 mV at 1.25 times, 1.58 to 1.50 times the top's mean; 6.61 and 6.54 mV
+  under lanes 0 and 3 before). Their straps carry about half the 99th
+  percentile, so the feed is not the limit; no strap was added there, to keep
+  the spine's tracks;
+- `top_aspect`: the top is 4675.68 x 1728.72 um, 2.70:1 against about 2.5:1.
+  T1 at 2.47:1 overflowed by 10,467; A1 and A2 at 2.50:1 within the area goal
+  (column 635.5 um, narrower than an average SRAM is long, so all three stand
+  upright in it) overflowed four to six times more than T10's floorplan
+  (`runs/A1_A2_top_aspect.rst`);
+- `merged_layout_cut`, a fault of the sign-off command (`tool:`): with the
+  kit's extra rule groups on, its merged top marks M4.d and M3.d at four
+  0.114 um2 wire ends of the partitions' south pins, because its black-box cut
+  merges metal by net-name property and keeps a wire without the via pads on
+  it. The streamed GDS is whole there, and the kit's extra rules find nothing
+  in windows of the merged top (`runs/G1_gds_cells.rst`). The top's sign-off
+  DRC runs without the extra groups, so no check fails on it;
+- release 1.0 is not made: `make signoff` (every level rebuilt from a clean
+  checkout, signed off, checked and handed off) was written but not yet run
+  from a fresh clone. `signoff run signoff/imc_lane.toml --release` on L8
+  ends in SIGNOFF PASS (30 checks; a release of over 10,000 cells leaves out
+  the kit's extra rule groups); the top's release run was not made.
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 4 complex samples a cycle | 4.000 | bench `workload` |
-| latency, input port to output port | at most 10 cycles | 6 | bench `workload` |
-| tap read-modify-write | at most 5 cycles | 5 from request, 3 from read, for updates not displaced; 424 when displaced by loads | `scripts/check_rmw.sh` |
-| AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 13 wait states seen | bench `slots`, `restart_commits` |
-| clk_sample setup, slow corner, partition | 0 ns (7.5 ns period) | +0.030 ns routed, signoff | L7 |
-| clk_sample hold, partition | 0 ns | +0.038 ns routed (fast corner), signoff | L7 |
-| clock skew, partition | within 0.6 ns across the hierarchy | 0.297 ns inside the partition at slow | L4 |
-| clk_sample setup, top | 0 ns | +0.155 ns routed, signoff (flat across the hierarchy +0.011 ns) | T10 |
-| clk_fabric setup, top | 0 ns (10 ns period) | +1.110 ns routed, own extraction | T10 |
-| clk_sample hold, top | 0 ns | +0.054 ns at fast, every mode, signoff | T10 |
-| skew in the sample domain | 0.6 ns across the hierarchy | 0.573 ns at slow, 0.287 ns at fast, flat on the routed top | T10 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 3.23 mV at 46.1 mW, fed at the north ends (L7); top 6.92 mV at 246.6 mW, signoff; flat 8.48 mV at 1.25 times the measured power | L7, T10 |
-| partition utilization | 52% | 51.4% routed (475,396 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L7 |
-| channels between partitions | at most 30 um | 24.48 um | T10 |
-| top outline | about 2.5:1, long side south | 4675.68 x 1728.72 um, 2.70:1 | T10 |
-| partition outline | about 1.5:1 | 935.52 x 1406.16 um, 1.50:1 | L5 |
-| cells a partition | about 18,500 (ceiling 37,000) | 24,794 after synthesis | L2 |
-| cells of the top's own | about 14,000 (ceiling 28,000) | 22,303 after synthesis without buffers (T2); about 26,000 with buffers after the re-timing | T2, T3 |
+| throughput | 4 complex samples a cycle | 4.000 | bench `workload`, L8, T11 |
+| latency, input port to output port | at most 10 cycles | 6 | bench `workload`, L8, T11 |
+| tap read-modify-write | at most 5 cycles | 3 from read to write, 4 from issue, every update; a displaced update's wait within 2N + 1 edges of the N commands ahead (424 cycles from arrival under a storm of state loads) | `scripts/check_rmw.sh` |
+| AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 15 wait states seen | bench `slots` |
+| clk_sample setup, partition, slow | 0 ns (7.5 ns period) | +0.182 ns, sign-off | L8 |
+| clk_sample hold, partition, fast | 0 ns | +0.012 ns, sign-off | L8 |
+| clk_sample setup, top, slow | 0 ns | +0.046 ns, sign-off, every mode; flat across the hierarchy -0.019 ns in func and bist (open) | T11 |
+| clk_fabric setup, top | 0 ns (10 ns period) | +1.134 ns, own extraction | T11 |
+| hold, top, fast | 0 ns | +0.051 ns, sign-off, every mode; flat +0.012 ns | T11 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 0.580 ns at slow, 0.347 ns at fast, flat on the routed top | T11 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW, fed at the north ends (L8); top 5.40 mV at 246.81 mW, sign-off (T11); flat 6.57 mV at 1.25 times the measured power (T11) | L8, T11 |
+| hot spots cleared, drop before and after at 1.25 times | each recorded | partition south middle 4.04 to 2.83 mV; top under average SRAM 1 8.65 to 4.63 mV; the strip's north rows under lanes 0, 1 and 3 still hot by the rule, 6.61 to 6.07 mV at worst (open) | L7 to L8, T10 to T11 |
+| partition utilization | 52% | 51.6% routed (477,712 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L8 |
+| channels between partitions | at most 30 um | 24.48 um | T11 |
+| partition outline | about 1.5:1, at most 1,316,000 um2 | 935.52 x 1406.16 um, 1.50:1, 1,315,494 um2 | L8 |
+| top outline | about 2.5:1, long side south, at most 8,090,000 um2 | 4675.68 x 1728.72 um, 2.70:1 (open), 8,082,923 um2 | T11, A1, A2 |
+| cells as placed | about 88,000 (18,500 a partition, 14,000 at the top) | 168,328: 4 x 31,449 and 42,532 (`make size-report`; the plan's size section gives the cause) | L8, T11 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
+
+Hot spots by the rule of `doc/plan.rst` (Power), at 1.25 times the
+power-virus power (`make ir-hotspots`, `runs/T11_top_hot_spots.rst`):
+
+| hot spot | rail | own map, before and after | flat, before and after | setup, hold, skew after |
+|---|---|---|---|---|
+| partition south middle | VDD, VSS | 4.04 to 2.83, 4.00 to 2.70 mV | 6.16 to 4.46, 6.75 to 4.89 mV | +0.182, +0.012 ns (L8) |
+| top, last row under average SRAM 1 | VSS | 8.65 to 4.63 mV | 8.48 to 4.46 mV | +0.046, +0.051, 0.580 ns (T11) |
+| top, strip's north rows under lane 0 | VDD | 6.61 to 6.07 mV, still hot | 6.49 to 6.00 mV | as above |
+| top, strip's north rows under lane 3 | VDD | 6.54 to 6.03 mV, still hot | 6.43 mV before | as above |
+| top, strip's north rows under lane 1 | VDD | hot after only: 5.77 mV, 1.50 times the lower mean | | as above |
 
 ## Building and testing
 
@@ -143,6 +199,10 @@ Other targets:
 | `make check-scan-lane`, `make check-scan-top`, `make check-bist` | scan shift through the partition's and the top's chains, BIST on the top's final netlist |
 | `make flat-timing`, `make sample-skew`, `make flat-ir`, `make check-layout` | flat timing of every mode, sample-domain skew across the hierarchy, flat IR at 1.25 times the power, utilization and channels |
 | `make check-antenna-strict`, `make check-antenna-strict-lane` | the stricter copy of the kit's antenna deck on the top's GDS (partitions and SRAMs read flat, about 21 minutes) and on the partition's; a ratio over 220 fails |
+| `make ir-hotspots`, `make ir-maps IR_RUN=...` | hot spots by the plan's rule on each level's sign-off map and the flat map; drop maps of each level's own grid |
+| `make check-pins PIN_RUN=...`, `make size-report`, `make check-gds-cells` | pin order of both levels checked and tabulated, cells as placed, shared GDS cell names alike |
+| `make handoff HANDOFF_RUN=...`, `make check-handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC and port budgets a mode, `manifest.csv`), read back in fresh sta, OpenROAD and KLayout sessions |
+| `make signoff` | every level rebuilt from a clean checkout, `signoff run` on both, every own check and the hand-off views, with a timed summary; hours, outside CI |
 | `bash tests/bench/run.sh` | the bench's runs with Verilator, locally |
 
 `build/` is a link to a folder outside the checkout (for example
