@@ -272,6 +272,52 @@ foreach inst [$block getInsts] {
 puts "fix: $sram_buffers SRAM outputs buffered"
 unset_case_analysis $test_ports
 
+# Hold: a hold delay cell on a path within 0.25 ns of setup at slow is taken out where the hold slack at fast
+# through it, less its own delay there, stays above 0.15 ns. This is judged with the test ports free, so that
+# the scan paths count as well. Hold repair placed these cells before the routed
+# clocks; one on adc_valid kept 0.63 ns on a path that flat timing across the hierarchy finds 0.2 ns shorter.
+set hold_setup_margin 0.25
+set hold_keep 0.15
+set rejoined [dict create]
+set hold_removed 0
+foreach cell [get_cells -quiet hold*] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell_in [$inst findITerm A]
+  set cell_out [$inst findITerm X]
+  set in_net [$cell_in getNet]
+  set out_net [$cell_out getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+    continue
+  }
+  set x_pin [get_pins -of_objects $cell -filter "direction == output"]
+  set a_pin [get_pins -of_objects $cell -filter "direction == input"]
+  set setup [get_property $x_pin slack_max]
+  set hold [get_property $x_pin slack_min]
+  set values [list $setup $hold [get_property $x_pin arrival_min_rise] [get_property $a_pin arrival_min_rise]]
+  if {[lsearch -not [lmap value $values {expr {[string is double -strict $value] && abs($value) < 1e3}}] 1] >= 0} {
+    continue
+  }
+  set own [expr {[lindex $values 2] - [lindex $values 3]}]
+  if {$setup >= $hold_setup_margin || $hold - $own <= $hold_keep} {
+    continue
+  }
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $cell_out} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  puts [format "fix: hold cell %s out: setup %.3f ns, hold %.3f ns with %.3f ns of its own" [$inst getName] $setup $hold $own]
+  dict set rejoined [$in_net getName] $in_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr hold_removed
+}
+puts "fix: $hold_removed hold cells taken out"
+
 # Legalize with every unchanged cell locked, so that only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
@@ -307,6 +353,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rejoined {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
