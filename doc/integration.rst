@@ -11,7 +11,10 @@ The port behaviour is given in the interface description (doc/interface.rst) and
 architecture in the specification (doc/plan.rst).
 
 Figures on this page come from the signed-off databases of run L8 (partition)
-and run T11 (top, built on L8), as recorded in runs/.
+and run T12 (top, built on L8), as recorded in runs/. T12 is T11 with one hold
+delay cell taken out of the ``adc_valid`` input; the IR maps and the hot-spot
+figures are T11's, which T12's sign-off repeats (4.86 mV on VDD, 5.40 mV on
+VSS).
 
 Placement
 ---------
@@ -49,17 +52,17 @@ west    y 16.80 to 304.50      10.50 to 10.92  ``tune_state``, ``rst_sample_n``,
 ======  =====================  ==============  ============================================
 
 Every pin with its position is listed in the pin order table of the top
-(doc/pin_order_warthog_imc.rst, run T11). The partition's own table
+(doc/pin_order_warthog_imc.rst, run T12). The partition's own table
 (doc/pin_order_imc_lane.rst, run L8) is needed only if you read the
 partition's layout. Both are written by ``scripts/pin_order.py`` from the
 final DEF of their level, and the script fails when the south edge is not
 interleaved lane by lane as above or a west-edge port stands on another edge.
 To regenerate the top's table, run::
 
-    python3 scripts/pin_order.py --run T11 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
+    python3 scripts/pin_order.py --run T12 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
 
-``make check-pins PIN_RUN=T11`` checks both levels' final DEFs the same way
-and writes the tables into build/checks/. On T11 and L8 it passes, with 302
+``make check-pins PIN_RUN=T12`` checks both levels' final DEFs the same way
+and writes the tables into build/checks/. On T12 and L8 it passes, with 302
 pins on the top's south edge and 28 on its west edge.
 
 Note that ``ahb_htrans[0]`` is not read, because the slave starts a transfer
@@ -102,7 +105,7 @@ beside them.
 The specification's limit is 24 mV (2%) per rail at 1.25 times the
 power-virus power. That is 1.6% at the power-virus power, shared between the
 two levels because their drops add. The measured power-virus power of the
-block is 246.8 mW (T11 sign-off).
+block is 246.8 mW (T12 sign-off).
 
 ===============  ==================  ================  ================================  ====
 level            fed at              limit             result                            run
@@ -174,7 +177,7 @@ both        40 ns (25 MHz)        tester (shift)  0.3 ns               0.05 ns
 
 The constraints add 5% on-chip variation (late derate 1.05, early 0.95) on
 cells and nets. The sample-domain skew across the hierarchy is 0.580 ns at
-slow and 0.347 ns at fast, against 0.6 ns (T11, ``make sample-skew``).
+slow and 0.347 ns at fast, against 0.6 ns (T12, ``make sample-skew``).
 
 Both resets are active low, and a reset of one domain leaves the other
 running.
@@ -218,7 +221,7 @@ rst_sample_n                none        7.5 ns to the synchronizer in func and b
 
 The constraints of each mode are in ``constraints/warthog_imc/`` and are read
 from the project's root. ``flow.sdc`` is used by the implementation flow
-only. The slacks are those of the T11 sign-off, with extracted parasitics, in
+only. The slacks are those of the T12 sign-off, with extracted parasitics, in
 every corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C).
 
 =====  =============  ====================================  ==============  ============  ===========
@@ -232,10 +235,8 @@ bist   ``bist.sdc``   test_mode 0, scan_en 0, every         7.5 and 10 ns   +0.0
 
 In func and bist the paths between the two clocks are bounded to 7.5 ns and
 have no hold check. Flat timing across the hierarchy on the final netlists
-(T11, ``make flat-timing``) meets hold in every mode at fast, by +0.012 ns
-at worst, and setup in the shift mode. In func and bist it misses setup at
-slow by 0.019 ns at one endpoint, the enable of the capture registers' clock
-gate from ``adc_valid``, so that check fails (see Open items).
+(T12, ``make flat-timing``) meets every mode at both corners: setup +0.046 ns
+at slow in func and bist, hold +0.012 ns at fast at worst.
 
 Test
 ----
@@ -261,7 +262,7 @@ shift clock     40 ns on ``clk_sample`` and ``clk_fabric`` from one source
 ==============  ===================================================================
 
 ``make check-scan-top`` shifts 4,056 cycles through all eight chains of the
-T11 netlists and compares 2,156 bits out of each chain. It passes.
+T12 netlists and compares 2,156 bits out of each chain. It passes.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -279,14 +280,14 @@ BIST covers all 11 SRAMs and is run by software through the AHB-Lite port:
 BIST takes about 2,600 clk_sample cycles. While it runs, memory accesses end
 with an ERROR response, adaptation is held off and the filter goes on with
 its working registers. At its end the lanes load the current tuning state.
-On the T11 netlists with the L8 partition, BIST started in mid-traffic passes
+On the T12 netlists with the L8 partition, BIST started in mid-traffic passes
 on all 11 SRAMs (``make check-bist``). The result is kept in
 doc/bist_result.txt.
 
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=L8-T11`` collects the views of each level into
+``make handoff HANDOFF_RUN=L8-T12`` collects the views of each level into
 ``build/handoff/warthog_imc/`` and ``build/handoff/imc_lane/``, from the
 signed-off databases in ``build/``. The runs must be named, because the
 manifest records them.
@@ -312,7 +313,7 @@ file                            copies                       contents
 corner, mode, size, SHA-256, source, run and commit. ``make check-handoff``
 reads all 30 files back in fresh sessions, links the top's netlist with the
 partition's timing models and times each corner in one mode (slow in func,
-typical in shift, fast in bist). On L8 and T11 it passes.
+typical in shift, fast in bist). On L8 and T12 it passes.
 
 The top's netlist and SPEF stop at the partitions. For timing across the
 hierarchy, read them together with the partition's netlist and SPEF of the
@@ -328,9 +329,9 @@ These files complete the hand-off:
 =================================================================  =====================================================
 file                                                               contents
 =================================================================  =====================================================
-doc/pin_order_warthog_imc.rst                                      pin order of the top (T11)
+doc/pin_order_warthog_imc.rst                                      pin order of the top (T12)
 doc/pin_order_imc_lane.rst                                         pin order of the partition (L8)
-doc/bist_result.txt                                                BIST simulation result (T11 with L8)
+doc/bist_result.txt                                                BIST simulation result (T12 with L8)
 doc/images/flat_ir_VDD_T11.png, flat_ir_VSS_T11.png                flat IR maps at 1.25 times the power (T11)
 doc/images/ir_imc_lane_VDD_L8.png, ir_imc_lane_VSS_L8.png          the partition's own grid at 1.25 times its power (L8)
 doc/images/ir_warthog_imc_VDD_T11.png, ir_warthog_imc_VSS_T11.png  the top's own grid at 1.25 times its power (T11)
@@ -340,16 +341,9 @@ doc/interface.rst, doc/plan.rst                                    ports, regist
 Open items
 ----------
 
-Both levels end their sign-off in SIGNOFF PASS (L8 and T11). These items
+Both levels end their sign-off in SIGNOFF PASS (L8 and T12). These items
 remain open:
 
-- Flat timing misses setup at slow by 0.019 ns in func and bist, from
-  ``adc_valid`` to the enable of the capture registers' clock gate
-  (``clone_1_u_adc_capture.u_gate``). The input delay counts from a register
-  of ``u_lane0`` whose clock arrives at 4.26 ns flat, later than the
-  partition's timing model gives, so the sign-off on the partition's views
-  meets the path. T10 on L7 met it by 0.011 ns. It is listed in
-  signoff/pending as ``flat_timing``.
 - Hot spots remain on the top's VDD map in the north rows of the south strip
   (see Supply and IR drop). The strip holds the broadcast spine's long-wire
   buffers and the scan buffers of the capture registers, and no strap was
@@ -371,8 +365,8 @@ remain open:
   them on the merged top (G1, on T10's layout). It is listed in
   signoff/pending as ``merged_layout_cut``.
 - The stricter copy of the kit's antenna deck, which ``signoff`` does not
-  run, reads four gates at 200.1 to 207.7 against the deck's limit of 200 on
-  the top's merged GDS (T10) and five at up to 210.8 in the partition (L8g).
+  run, reads nine gates at 200.1 to 210.8 against the deck's limit of 200 on
+  the top's merged GDS (T11) and five at up to 210.8 in the partition (L8g).
   The project accepts a ratio up to 220, so the check passes.
 
 A tap update that state loads or software accesses displace waits for a free

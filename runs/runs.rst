@@ -37,4 +37,5 @@ A2    d4f5993  top       groute     -0.304    -0.361    ..         16,832    .. 
 G1    dc7ade5  both      GDS        ..        ..        ..         ..        0    ..          unique via cell names; merged-layout cut is the tool's
 T11b  5967bd1  top       fix        +0.011    0         +0.035     0         ..   ..          clock rule at 0.4 ns: skew 0.736 ns; SRAM output 70 fF
 T11   5967bd1  top       fix        +0.046    0         +0.051     0         0    632,525     on L8; SIGNOFF PASS; SRAM 1 hot spot cleared; flat -0.019
+T12   80c9912  top       fix        +0.046    0         +0.052     0         0    632,509     hold cell out of adc_valid; flat timing met; SIGNOFF PASS
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================

@@ -10,9 +10,9 @@ is built for IHP SG13G2 as the top `warthog_imc` with four copies of one
 hardened partition `imc_lane`, 11 SRAMs in all, and an AHB-Lite port for
 software access and memory BIST.
 
-![routed warthog_imc top, run T11](doc/images/top_routed.png)
+![routed warthog_imc top, run T12](doc/images/top_routed.png)
 
-The routed top (run T11, drawn by `make top-picture`): four partitions in a row along the north edge, the
+The routed top (run T12, drawn by `make top-picture`): four partitions in a row along the north edge, the
 centre column between lanes 1 and 2 with its three average SRAMs facing the
 column's middle, and the south strip; Metal5 in red, Metal4 in orange, Metal3
 in green, Metal2 in blue. The routed partition is in
@@ -25,12 +25,14 @@ flat-ir`), are in `doc/images/` with their run in the name: `ir_imc_lane_*_L8`,
 ## Status
 
 Both levels end their whole `signoff run` in **SIGNOFF PASS**: the partition
-`imc_lane` in run L8 and the top `warthog_imc` in run T11, built on L8's
-routed views. This is the database that is handed off: sign-off's setup and hold
-are met in every mode on the same database that meets the IR limit, but the
-project's own flat timing across the hierarchy misses by 0.019 ns on one path
-(open, below). Each figure names its run; L8 is on the flow of commit 65cb9f9
-and T11 on that of commit 5967bd1.
+`imc_lane` in run L8 and the top `warthog_imc` in run T12, built on L8's
+routed views. This is the database that is handed off: setup and hold are met
+in every mode, by sign-off and by the project's flat timing across the
+hierarchy, on the same database that meets the IR limit. T12 is T11 with one
+hold delay cell taken out of the `adc_valid` input; the hot-spot figures and
+IR maps are T11's, which T12's sign-off repeats. Each figure names its run; L8
+is on the flow of commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of
+the commit that adds its record.
 
 Closed, with the run that shows it:
 
@@ -41,7 +43,7 @@ Closed, with the run that shows it:
   coverage is 98.4% of lines and 96.5% of branches in the partition and
   98.5% and 96.7% at the top; mutants
   are caught 27 of 30 and 18 of 20 in the partition and 29 of 30 and 18 of 20
-  at the top (L8, T11). The survivors change nothing at the ports in the
+  at the top (L8, T12). The survivors change nothing at the ports in the
   specified modes: the filter's output register reloading while `lane_valid`
   is low, two registers losing their asynchronous reset (the specified reset
   clears them on its first edge), saturation of a merged update sum that no
@@ -54,7 +56,7 @@ Closed, with the run that shows it:
   rule groups on), LVS, power (46.25 mW), IR drop (2.26 mV, 0.19%),
   gate-level simulation, equivalence, crossings and timing of every mode and
   corner (setup +0.182 ns, hold +0.012 ns);
-- the top `warthog_imc` is signed off (T11): placed, clock-tree built, routed, repaired by a two-pass routed ECO and
+- the top `warthog_imc` is signed off (T12): placed, clock-tree built, routed, repaired by a two-pass routed ECO and
   a last fix stage by rule, and streamed to GDS on L8's views; SIGNOFF PASS
   with equivalence, structure, crossings, placement, grid, routing, antenna,
   power (246.81 mW), IR (5.40 mV, 0.45%), DRC, LVS, gate-level simulation,
@@ -71,7 +73,7 @@ Closed, with the run that shows it:
   the top's to 4.63 mV (the grid now reaches that row, and the clock cells are
   padded, T11) (table below and
   `runs/T11_top_hot_spots.rst`);
-- the project's own checks on the final databases (L8, T11): sample-domain skew across the hierarchy
+- the project's own checks on the final databases (L8, T12): sample-domain skew across the hierarchy
   0.580 ns at slow and 0.347 ns at fast against 0.6 ns (`make sample-skew`),
   scan shift through the top's eight chains of 1,900 flops and the
   partition's eight (`make check-scan-top`, `make check-scan-lane`), BIST from
@@ -81,8 +83,9 @@ Closed, with the run that shows it:
   the stricter copy of the kit's antenna deck on the partition's GDS (`make
   check-antenna-strict-lane`: none over 220, five gates from 201.8 to 210.8)
   and on the merged top (`make check-antenna-strict`: none over 220, nine
-  gates from 200.1 to 210.8), and flat timing across the hierarchy in every mode at fast and in
-  shift at slow (every hold met, the worst +0.012 ns);
+  gates from 200.1 to 210.8, T11), and flat timing across the hierarchy in
+  every mode at slow and fast (setup +0.046 ns at slow, hold +0.012 ns at
+  fast; T11 had missed by 0.019 ns on the `adc_valid` input, T12);
 - the read-modify-write of one tap set takes 3 cycles from read to write and
   4 from issue, for every update, displaced or not (`scripts/check_rmw.sh`).
   An update that a state load, a software access or, behind a commit, an
@@ -104,12 +107,6 @@ Closed, with the run that shows it:
 
 Open (in `signoff/pending`):
 
-- `flat_timing`: flat across the hierarchy, func and bist at slow miss by
-  0.019 ns on one top path, `adc_valid` into the cloned clock gate of
-  `u_adc_capture`; its input delay counts from `u_lane0`'s `in_guard`
-  register, whose clock arrives later flat than the partition's timing model
-  gives, and the input carries a 0.63 ns hold delay cell. Sign-off, which
-  times the top on the partition's views, has it met;
 - `ir_hotspots_strip`: by the plan's rule three hot spots stay on the top's
   VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03 and
   5.77 mV at 1.25 times, 1.58 to 1.50 times the top's mean; 6.61 and 6.54 mV
@@ -138,23 +135,23 @@ Open (in `signoff/pending`):
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 4 complex samples a cycle | 4.000 | bench `workload`, L8, T11 |
-| latency, input port to output port | at most 10 cycles | 6 | bench `workload`, L8, T11 |
+| throughput | 4 complex samples a cycle | 4.000 | bench `workload`, L8, T12 |
+| latency, input port to output port | at most 10 cycles | 6 | bench `workload`, L8, T12 |
 | tap read-modify-write | at most 5 cycles | 3 from read to write, 4 from issue, every update; a displaced update's wait within 2N + 1 edges of the N commands ahead (424 cycles from arrival under a storm of state loads) | `scripts/check_rmw.sh` |
 | AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 15 wait states seen | bench `slots` |
 | clk_sample setup, partition, slow | 0 ns (7.5 ns period) | +0.182 ns, sign-off | L8 |
 | clk_sample hold, partition, fast | 0 ns | +0.012 ns, sign-off | L8 |
-| clk_sample setup, top, slow | 0 ns | +0.046 ns, sign-off, every mode; flat across the hierarchy -0.019 ns in func and bist (open) | T11 |
+| clk_sample setup, top, slow | 0 ns | +0.046 ns, sign-off, every mode; flat across the hierarchy +0.046 ns | T12 |
 | clk_fabric setup, top | 0 ns (10 ns period) | +1.134 ns, own extraction | T11 |
-| hold, top, fast | 0 ns | +0.051 ns, sign-off, every mode; flat +0.012 ns | T11 |
-| skew in the sample domain | 0.6 ns across the hierarchy | 0.580 ns at slow, 0.347 ns at fast, flat on the routed top | T11 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW, fed at the north ends (L8); top 5.40 mV at 246.81 mW, sign-off (T11); flat 6.57 mV at 1.25 times the measured power (T11) | L8, T11 |
+| hold, top, fast | 0 ns | +0.052 ns, sign-off, every mode; flat +0.012 ns | T12 |
+| skew in the sample domain | 0.6 ns across the hierarchy | 0.580 ns at slow, 0.347 ns at fast, flat on the routed top | T12 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW, fed at the north ends (L8); top 5.40 mV at 246.81 mW, sign-off (T11, T12); flat 6.57 mV at 1.25 times the measured power (T11) | L8, T11, T12 |
 | hot spots cleared, drop before and after at 1.25 times | each recorded | partition south middle 4.04 to 2.83 mV; top under average SRAM 1 8.65 to 4.63 mV; the strip's north rows under lanes 0, 1 and 3 still hot by the rule, 6.61 to 6.07 mV at worst (open) | L7 to L8, T10 to T11 |
 | partition utilization | 52% | 51.6% routed (477,712 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L8 |
-| channels between partitions | at most 30 um | 24.48 um | T11 |
+| channels between partitions | at most 30 um | 24.48 um | T12 |
 | partition outline | about 1.5:1, at most 1,316,000 um2 | 935.52 x 1406.16 um, 1.50:1, 1,315,494 um2 | L8 |
-| top outline | about 2.5:1, long side south, at most 8,090,000 um2 | 4675.68 x 1728.72 um, 2.70:1 (open), 8,082,923 um2 | T11, A1, A2 |
-| cells as placed | about 88,000 (18,500 a partition, 14,000 at the top) | 168,328: 4 x 31,449 and 42,532 (`make size-report`; the plan's size section gives the cause) | L8, T11 |
+| top outline | about 2.5:1, long side south, at most 8,090,000 um2 | 4675.68 x 1728.72 um, 2.70:1 (open), 8,082,923 um2 | T12, A1, A2 |
+| cells as placed | about 88,000 (18,500 a partition, 14,000 at the top) | 168,327: 4 x 31,449 and 42,531 (`make size-report`; the plan's size section gives the cause) | L8, T12 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
 
 Hot spots by the rule of `doc/plan.rst` (Power), at 1.25 times the
