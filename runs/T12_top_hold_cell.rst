@@ -41,3 +41,8 @@ LVS in 836 s. The project's own checks on T12: flat timing in every mode at
 both corners, sample-domain skew 0.580 ns at slow and 0.347 ns at fast, scan
 shift through the eight chains, BIST from AHB-Lite on all 11 SRAMs, layout,
 pin order, shared GDS cell names and size (42,531 cells at the top): pass.
+
+Flat IR at 1.25 times the measured power is T11's, 6.00 mV on VDD and 6.57 mV
+on VSS. ``make ir-hotspots`` finds a fourth spot on the top's VDD map in the
+strip's north rows, (840, 280) to (880, 300) um, 5.76 mV at exactly 1.50
+times the mean, beside T11's three; ``ir_hotspots_strip`` lists all four.

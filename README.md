@@ -107,10 +107,10 @@ Closed, with the run that shows it:
 
 Open (in `signoff/pending`):
 
-- `ir_hotspots_strip`: by the plan's rule three hot spots stay on the top's
-  VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03 and
-  5.77 mV at 1.25 times, 1.58 to 1.50 times the top's mean; 6.61 and 6.54 mV
-  under lanes 0 and 3 before). Their straps carry about half the 99th
+- `ir_hotspots_strip`: by the plan's rule four hot spots stay on the top's
+  VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03, 5.77
+  and 5.76 mV at 1.25 times, 1.58 to 1.50 times the top's mean, T12; 6.61 and
+  6.54 mV under lanes 0 and 3 before). Their straps carry about half the 99th
   percentile, so the feed is not the limit; no strap was added there, to keep
   the spine's tracks;
 - `top_aspect`: the top is 4675.68 x 1728.72 um, 2.70:1 against about 2.5:1.
