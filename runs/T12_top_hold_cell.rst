@@ -46,3 +46,10 @@ Flat IR at 1.25 times the measured power is T11's, 6.00 mV on VDD and 6.57 mV
 on VSS. ``make ir-hotspots`` finds a fourth spot on the top's VDD map in the
 strip's north rows, (840, 280) to (880, 300) um, 5.76 mV at exactly 1.50
 times the mean, beside T11's three; ``ir_hotspots_strip`` lists all four.
+
+The stricter antenna deck on T12's merged GDS passes (9 gates between 200 and
+220, none over), and ``make handoff HANDOFF_RUN=L8-T12`` with ``make
+check-handoff`` reads all 30 hand-off files back. ``signoff run --release`` on
+both levels, each in an output folder of its own, ends in SIGNOFF PASS: 30
+checks on L8 and 31 on T12; a release run of over 10,000 cells leaves out the
+kit's extra rule groups.

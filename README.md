@@ -83,7 +83,8 @@ Closed, with the run that shows it:
   the stricter copy of the kit's antenna deck on the partition's GDS (`make
   check-antenna-strict-lane`: none over 220, five gates from 201.8 to 210.8)
   and on the merged top (`make check-antenna-strict`: none over 220, nine
-  gates from 200.1 to 210.8, T11), and flat timing across the hierarchy in
+  gates from 200.1 to 210.8, T11 and T12), the hand-off views read back (`make
+  check-handoff`, 30 files, T12), and flat timing across the hierarchy in
   every mode at slow and fast (setup +0.046 ns at slow, hold +0.012 ns at
   fast; T11 had missed by 0.019 ns on the `adc_valid` input, T12);
 - the read-modify-write of one tap set takes 3 cycles from read to write and
@@ -127,9 +128,10 @@ Open (in `signoff/pending`):
   DRC runs without the extra groups, so no check fails on it;
 - release 1.0 is not made: `make signoff` (every level rebuilt from a clean
   checkout, signed off, checked and handed off) was written but not yet run
-  from a fresh clone. `signoff run signoff/imc_lane.toml --release` on L8
-  ends in SIGNOFF PASS (30 checks; a release of over 10,000 cells leaves out
-  the kit's extra rule groups); the top's release run was not made.
+  from a fresh clone. `signoff run --release` ends in SIGNOFF PASS on both
+  levels, on L8 (30 checks) and on T12 (31 checks), each in an output folder
+  of its own; a release run of over 10,000 cells leaves out the kit's extra
+  rule groups.
 
 ## Targets against results
 
