@@ -32,7 +32,7 @@ hierarchy, on the same database that meets the IR limit. T12 is T11 with one
 hold delay cell taken out of the `adc_valid` input; the hot-spot figures and
 IR maps are T11's, which T12's sign-off repeats. Each figure names its run; L8
 is on the flow of commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of
-the commit that adds its record.
+80c9912; the figures below are from the records committed with them.
 
 Closed, with the run that shows it:
 
