@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
-jobs=${SIGNOFF_JOBS:-10}
+# The thread counts of the handed-off runs (L8 at 10, T12 at 8): runs repeat exactly only at a fixed count
+lane_threads=${LANE_THREADS:-10}
+top_threads=${TOP_THREADS:-8}
+jobs=${SIGNOFF_JOBS:-6}
 build=${BUILD:-build}
 run=${RUN:-make-signoff-$(git rev-parse --short HEAD)}
 log_dir=$build/make_signoff
@@ -35,13 +37,30 @@ stage() {
     return $status
 }
 
-# Flows of both levels to GDS, the ECO and fix stages included
-stage lane_flow make BUILD="$build" NUM_CORES="$threads" lane-views lane-gds
-stage signoff_imc_lane signoff run signoff/imc_lane.toml -j "$jobs"
-stage top_flow make BUILD="$build" TOP_THREADS="$threads" top-final top-gds top-picture
+# Run a stage in the background; wait_for takes its verdict
+background() {
+    local name=$1
+    shift
+    stage "$name" "$@" &
+    eval "pid_$name=$!"
+}
+wait_for() {
+    local pid
+    eval "pid=\$pid_$1"
+    wait "$pid" || failed=1
+}
+
+# Flows of both levels to GDS, the ECO and fix stages included; the partition's sign-off
+# runs beside the top's flow, which reads only the partition's views and GDS
+stage lane_flow make BUILD="$build" NUM_CORES="$lane_threads" lane-views lane-gds
+background signoff_imc_lane signoff run signoff/imc_lane.toml -j "$jobs"
+stage top_flow make BUILD="$build" TOP_THREADS="$top_threads" top-final top-gds top-picture
+wait_for signoff_imc_lane
 stage signoff_warthog_imc signoff run signoff/warthog_imc.toml -j "$jobs"
 
-# The project's own checks on the final database
+# The project's own checks on the final database; the two long antenna runs go beside the rest
+background antenna_strict_lane make BUILD="$build" check-antenna-strict-lane
+background antenna_strict make BUILD="$build" check-antenna-strict
 stage four_state bash scripts/check_four_state.sh
 stage read_modify_write bash scripts/check_rmw.sh
 stage scan_lane make BUILD="$build" check-scan-lane
@@ -52,8 +71,6 @@ stage sample_skew make BUILD="$build" sample-skew
 stage flat_ir make BUILD="$build" flat-ir
 stage ir_hotspots make BUILD="$build" ir-hotspots
 stage layout make BUILD="$build" check-layout
-stage antenna_strict_lane make BUILD="$build" check-antenna-strict-lane
-stage antenna_strict make BUILD="$build" check-antenna-strict
 stage pin_order make BUILD="$build" PIN_RUN="$run" check-pins
 stage gds_cells make BUILD="$build" check-gds-cells
 stage size make BUILD="$build" size-report
@@ -61,8 +78,10 @@ stage size make BUILD="$build" size-report
 # Hand-off views, read back
 stage handoff make BUILD="$build" HANDOFF_RUN="$run" handoff
 stage handoff_read_back make BUILD="$build" check-handoff
+wait_for antenna_strict_lane
+wait_for antenna_strict
 
-echo "make_signoff: summary, $(( (SECONDS - started + 30) / 60 )) minutes in all, $threads threads"
+echo "make_signoff: summary, $(( (SECONDS - started + 30) / 60 )) minutes in all, $lane_threads threads for the partition, $top_threads for the top"
 cat "$summary"
 if [ $failed -ne 0 ]; then
     echo "make_signoff: FAIL"
