@@ -96,7 +96,9 @@ proc overflow_by_region {report} {
   puts "groute: overflow markers, strip [dict get $overflow strip], SRAM channel mouths [dict get $overflow mouths], elsewhere [dict get $overflow elsewhere]"
 }
 
-# Route globally
+# Route globally. The router writes a congestion report only where a route overflows, so clear
+# those of an earlier run first.
+file delete -force $reports/5_groute_congestion_first.rpt $reports/5_groute_congestion.rpt
 set overflow [routed_overflow {global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/5_groute_congestion_first.rpt}]
 puts "groute: first route, total overflow $overflow"
@@ -172,9 +174,17 @@ estimate_parasitics -global_routing
 # the pin on the edge itself.
 set edge_overflow 0
 set lane_boxes [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $lane] getBBox}]
-set file [open $reports/5_groute_congestion.rpt]
+if {$overflow > 0 && ![file exists $reports/5_groute_congestion.rpt]} {
+  error "groute: overflow $overflow without a congestion report"
+}
+set lines {}
+if {[file exists $reports/5_groute_congestion.rpt]} {
+  set file [open $reports/5_groute_congestion.rpt]
+  set lines [split [read $file] \n]
+  close $file
+}
 set capacity ""
-while {[gets $file line] >= 0} {
+foreach line $lines {
   regexp {capacity:([0-9]+) usage:([0-9]+) overflow:([0-9]+)} $line -> capacity usage excess
   if {$capacity eq "0" && [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     foreach box $lane_boxes {
@@ -187,7 +197,6 @@ while {[gets $file line] >= 0} {
     }
   }
 }
-close $file
 set edge_overflow [expr {min($edge_overflow, $overflow)}]
 set overflow [expr {$overflow - $edge_overflow}]
 puts "groute: $edge_overflow overflow at the partitions' pin edges, $overflow elsewhere"
