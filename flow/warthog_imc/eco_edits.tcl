@@ -147,12 +147,24 @@ proc buffer_slow_drivers {limit buffer_name} {
       lappend found [list $net $driver $slew]
     }
   }
+
+  # Number the buffers after those of an earlier pass, since a name that exists already gives no cell and no net
+  set number 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^long_wire_buffer_([0-9]+)$} [$inst getName] -> existing] && $existing > $number} {
+      set number $existing
+    }
+  }
   set added 0
   foreach item $found {
     lassign $item net driver slew
-    set name "long_wire_buffer_[incr added]"
+    incr added
+    set name "long_wire_buffer_[incr number]"
     set buffer [odb::dbInst_create $block $master $name]
     set far [odb::dbNet_create $block "${name}_net"]
+    if {$buffer eq "NULL" || $far eq "NULL"} {
+      error "eco: $name or its net exists already"
+    }
     foreach iterm [$net getITerms] {
       if {$iterm ne $driver} {
         $iterm disconnect
