@@ -292,6 +292,12 @@ Hand-off files
 signed-off databases in ``build/``. The runs must be named, because the
 manifest records them.
 
+Release 1.0 is commit 2869a52 (tag ``v1.0``). ``make signoff`` builds every
+level from a clean checkout of it, signs both off, runs the project's own
+checks and writes these views, in about two hours on 10 threads for the
+partition and 8 for the top. From a fresh clone it rebuilt L8 and T12 byte
+for byte and passed every stage (run R1).
+
 ==============================  ===========================  ==================================================
 file                            copies                       contents
 ==============================  ===========================  ==================================================
@@ -346,24 +352,21 @@ remain open:
 
 - Hot spots remain on the top's VDD map in the north rows of the south strip
   (see Supply and IR drop). The strip holds the broadcast spine's long-wire
-  buffers and the scan buffers of the capture registers, and no strap was
-  added there to keep the spine's routing tracks. It is listed in
-  signoff/pending as ``ir_hotspots_strip``.
+  buffers and the scan buffers of the capture registers. VDD straps between
+  the strip's straps there (T13) left one hot tile and are not adopted. It is listed in signoff/pending as
+  ``ir_hotspots_strip``.
 - The top's outline is 4675.68 × 1728.72 um, 2.70:1 against the
   specification's 2.5:1, because the centre column needs its width for its
   logic and the three average SRAMs. Floorplans at 2.50:1 within the same
   area (A1 and A2) overflowed four to six times more at global route than
   T10's floorplan. It is listed in signoff/pending as ``top_aspect``.
-- The top's DRC leaves out the kit's extra rule groups, because flat over the
-  whole top their well and latch-up groups had not ended after 146 minutes
-  (T5). The partition's runs keep them. With those groups on, the sign-off's
-  merged layout marks M4.d at three wire ends (``mem_wdata[27]`` in
-  partitions 0, 1 and 3) and M3.d at one (``mem_wdata[15]`` in partition 3).
-  The command's cut of the partition keeps the router's wire there without
-  the via pads on it, so the markers are the tool's. The streamed GDS is whole
-  at those pins, and the extra groups find nothing in 100 um windows around
-  them on the merged top (G1, on T10's layout). It is listed in
-  signoff/pending as ``merged_layout_cut``.
+- The top's DRC leaves out the kit's extra rule groups, as a release run of
+  over 10,000 cells does. Flat over the whole top they had not ended after
+  146 minutes (T5), nor after 300 minutes with signoff 1.6d (G2). The
+  partition's runs keep them. With signoff 1.6d the command's merged layout
+  keeps the partitions' wire ends whole, and the extra groups find nothing in
+  100 um windows around the four pins that an earlier version marked (G1,
+  G2). You should run them over the whole merged chip in your own DRC.
 - The stricter copy of the kit's antenna deck, which ``signoff`` does not
   run, reads nine gates at 200.1 to 210.8 against the deck's limit of 200 on
   the top's merged GDS (T11) and five at up to 210.8 in the partition (L8g).

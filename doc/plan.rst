@@ -621,6 +621,18 @@ gathered at the far end of that row's rail. The top's grid script now carries
 each strap end over the rails of its net up to 12 um beyond it, and the clock
 tree's cells are placed with two sites of padding on either side (run T11).
 
+The strip's north rows under the partitions stay hot on the top's VDD map.
+They draw 17.6 of the strip's 31.4 mW, mostly in the buffers that drive the
+spine and the partitions' inputs, through rail via stacks 60 um apart. VDD
+straps halfway between the strip's straps there (run T13) lower the drop by
+0.43 mV by estimate on the same placement. Their stacks block Metal2 to
+Metal5, and along the whole strip global route stopped on congestion where
+the spine converges on the column, so they are kept out of the strip's
+middle. The changed grid also moves the placement: in T13 the north rows'
+buffers gathered at other stacks, and one tile stayed hot. The straps are not
+adopted. Spreading those buffers over more rows, which lowers the current of
+each stack without taking tracks, is not tried.
+
 The power-virus workload is the testbench run ``workload``: full-scale,
 sign-alternating samples on all lanes, a window of 2 cycles with adaptation
 writing every update slot, and every SRAM accessed in every cycle.

@@ -15,16 +15,16 @@ repeat up to three times::
 The buffered nets are 24 to 52 um long at the SRAM; the long wires now hang
 on the buffers.
 
-========================  =======================  =======================
-figure                    L5                       L6
-========================  =======================  =======================
-setup, slow               +0.030 ns                +0.029 ns
-hold, fast                +0.038 ns                +0.038 ns
-A_DIN slew over limit     6 pins, worst 1.032 ns   none, worst 0.435 ns
-A_DOUT load over limit    3 pins, worst 83.5 fF    none, worst 48.2 fF
-utilization               51.4%                    51.4%
-IR drop                   0.73 mV (all pin shapes) 3.23 mV (north ends)
-========================  =======================  =======================
+======================  ========================  ====================
+figure                  L5                        L6
+======================  ========================  ====================
+setup, slow             +0.030 ns                 +0.029 ns
+hold, fast              +0.038 ns                 +0.038 ns
+A_DIN slew over limit   6 pins, worst 1.032 ns    none, worst 0.435 ns
+A_DOUT load over limit  3 pins, worst 83.5 fF     none, worst 48.2 fF
+utilization             51.4%                     51.4%
+IR drop                 0.73 mV (all pin shapes)  3.23 mV (north ends)
+======================  ========================  ====================
 
 The IR figure is now fed where the top's northmost TopMetal2 straps land on
 the partition's TopMetal1 stripes (R11), 23 points a net, instead of over

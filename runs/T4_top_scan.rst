@@ -1,5 +1,5 @@
 T4: top with scan chains, a clock-tree trial and the SRAMs re-arranged
-=====================================================================
+======================================================================
 
 Flow of commit e8c391f on the RTL of commit 8e9eecc, with the partition's
 routed views (run L4), 4 threads. The top's flops are swapped for scan flops

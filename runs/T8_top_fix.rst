@@ -1,5 +1,5 @@
 T8 and T9: the last fixes on the routed top, by rule, as a stage of their own
-============================================================================
+=============================================================================
 
 Flow of the commit that adds this record, on the RTL of commit 8e9eecc, the
 partition of run L6 and run T7's placement, tree, routes and two ECO passes,

@@ -38,4 +38,10 @@ G1    dc7ade5  both      GDS        ..        ..        ..         ..        0  
 T11b  5967bd1  top       fix        +0.011    0         +0.035     0         ..   ..          clock rule at 0.4 ns: skew 0.736 ns; SRAM output 70 fF
 T11   5967bd1  top       fix        +0.046    0         +0.051     0         0    632,525     on L8; SIGNOFF PASS; SRAM 1 hot spot cleared; flat -0.019
 T12   80c9912  top       fix        +0.046    0         +0.052     0         0    632,509     hold cell out of adc_valid; flat timing met; SIGNOFF PASS
+R1a   0c75302  both      release    ..        ..        ..         ..        ..   ..          make signoff stopped at the top's global route: congestion report missing
+R1    2869a52  both      release    +0.046    0         +0.052     0         0    632,509     make signoff PASS in 128 min; L8 and T12 rebuilt byte for byte; release 1.0
+G2    2869a52  top       DRC        ..        ..        ..         ..        0    ..          signoff 1.6d keeps the wire ends whole; extra rules clean in the windows
+T13a  2ce0167  top       groute     ..        ..        ..         1,279     ..   ..          strip straps on both rails, 4 threads: strip overflow; VSS dropped
+T13b  2ce0167  top       groute     ..        ..        ..         24        ..   ..          VDD strip straps all along the strip: GRT-0232 after repair
+T13   516b76f  top       fix        +0.143    0         +0.051     0         ..   ..          VDD strip straps out of the middle, ECO fix 1c6a21c; one hot tile left
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================

@@ -24,15 +24,16 @@ flat-ir`), are in `doc/images/` with their run in the name: `ir_imc_lane_*_L8`,
 
 ## Status
 
-Both levels end their whole `signoff run` in **SIGNOFF PASS**: the partition
-`imc_lane` in run L8 and the top `warthog_imc` in run T12, built on L8's
-routed views. This is the database that is handed off: setup and hold are met
-in every mode, by sign-off and by the project's flat timing across the
-hierarchy, on the same database that meets the IR limit. T12 is T11 with one
-hold delay cell taken out of the `adc_valid` input; the hot-spot figures and
-IR maps are T11's, which T12's sign-off repeats. Each figure names its run; L8
-is on the flow of commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of
-80c9912; the figures below are from the records committed with them.
+Release 1.0 is commit 2869a52 (tag `v1.0`). Both levels end their whole
+`signoff run` in **SIGNOFF PASS**: the partition `imc_lane` in run L8 and the
+top `warthog_imc` in run T12, built on L8's routed views. `make signoff`
+rebuilt both from a fresh clone of that commit, byte for byte, and passed
+every stage (run R1, section Release 1.0 below). This is the database that is
+handed off: setup and hold are met in every mode, by sign-off and by the
+project's flat timing across the hierarchy, on the same database that meets
+the IR limit. T12 is T11 with one hold delay cell taken out of the
+`adc_valid` input; the hot-spot figures and IR maps are T11's, which T12's
+sign-off repeats. Each figure names its run.
 
 Closed, with the run that shows it:
 
@@ -105,35 +106,59 @@ Closed, with the run that shows it:
 - cell names: the top's and the partition's GDS define every shared cell name
   alike (`make check-gds-cells`), and the writer names its via cells after
   the level.
+- the routed ECO numbers its long-wire buffers after those of an earlier
+  pass (commit 1c6a21c). T13's second pass had stopped on a name that existed
+  already (ODB-0440); with the fix T12's ECO, fix and final databases rebuild
+  byte for byte, so release 1.0's figures stand.
 
-Open (in `signoff/pending`):
+Open (the first two are listed in `signoff/pending`):
 
 - `ir_hotspots_strip`: by the plan's rule four hot spots stay on the top's
   VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03, 5.77
   and 5.76 mV at 1.25 times, 1.58 to 1.50 times the top's mean, T12; 6.61 and
-  6.54 mV under lanes 0 and 3 before). Their straps carry about half the 99th
-  percentile, so the feed is not the limit; no strap was added there, to keep
-  the spine's tracks;
+  6.54 mV under lanes 0 and 3 before). Their rail via stacks, 60 um apart,
+  carry 1.05 to 1.35 times the 99th percentile on the flat map, and the rows draw 17.6 of the
+  strip's 31.4 mW. Run T13 added VDD straps halfway between the strip's
+  straps there, out of the strip's middle, where the spine converges on the
+  column (`runs/T13_strip_straps.rst`). It routed and met its own timing
+  (+0.143 ns at slow), but on the sign-off command's map one tile stays hot
+  (6.00 mV, 1.52 times the mean): the north rows' buffers moved with the new
+  grid and gathered at other stacks. T13 has no whole sign-off run and is not
+  adopted (branch `trial/strip-straps`);
 - `top_aspect`: the top is 4675.68 x 1728.72 um, 2.70:1 against about 2.5:1.
   T1 at 2.47:1 overflowed by 10,467; A1 and A2 at 2.50:1 within the area goal
   (column 635.5 um, narrower than an average SRAM is long, so all three stand
   upright in it) overflowed four to six times more than T10's floorplan
   (`runs/A1_A2_top_aspect.rst`);
-- `merged_layout_cut`, a fault of the sign-off command (`tool:`): with the
-  kit's extra rule groups on, its merged top marks M4.d and M3.d at four
-  0.114 um2 wire ends of the partitions' south pins, because its black-box cut
-  merges metal by net-name property and keeps a wire without the via pads on
-  it. The streamed GDS is whole there, and the kit's extra rules find nothing
-  in windows of the merged top (`runs/G1_gds_cells.rst`). The top's sign-off
-  DRC runs without the extra groups, so no check fails on it;
-- release 1.0 is not made: `make signoff` (every level rebuilt from a clean
-  checkout, signed off, checked and handed off) was written but not yet run
-  from a fresh clone. `signoff run --release` ends in SIGNOFF PASS on both
-  levels, on L8 (30 checks) and on T12 (31 checks), each in an output folder
-  of its own; a release run of over 10,000 cells leaves out the kit's extra
-  rule groups.
+- the kit's extra DRC rule groups over the whole top: the top's sign-off DRC
+  leaves them out, as a release run of over 10,000 cells does. Run on the
+  whole merged top with signoff 1.6d, they had not ended after
+  300 minutes and were stopped, so they are not run. In 100 um windows
+  around the four wire ends that G1 found marked in the command's merged
+  copy, they find nothing: that copy now keeps each wire and its via pads as
+  one shape, so the earlier `tool:` row `merged_layout_cut` is closed
+  (`runs/G2_merged_cut_retry.rst`);
+
+## Release 1.0
+
+Commit 2869a52, tag `v1.0`. `make signoff` ran from a fresh clone with an
+empty build folder, at 10 threads for the partition and 8 for the top, and
+ended in PASS after 128 minutes: the partition's flow 26 minutes and its
+sign-off 24 (SIGNOFF PASS, beside the top's flow), the top's flow 68 and its
+sign-off 14 (SIGNOFF PASS), then all 15 own checks and the hand-off views and
+their read-back, each PASS. The rebuilt databases are L8's and T12's byte for
+byte. `signoff run --release` on that build ends in SIGNOFF PASS on both
+levels (29 checks on the partition, 30 on the top); in a fresh
+clone the command finds no locked limits, so `lock` is not applicable there,
+and `signoff lock` in the working checkout passes. A first try on 0c75302
+stopped in the top's global route on a congestion report that the router
+had not written; 2869a52 fixes that. Record: `runs/R1_release.rst`.
 
 ## Targets against results
+
+Every figure is from the run named beside it. Release 1.0 (commit 2869a52)
+rebuilt L8 and T12 byte for byte and repeated their sign-off and own checks
+with the same figures (run R1).
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -166,6 +191,10 @@ power-virus power (`make ir-hotspots`, `runs/T11_top_hot_spots.rst`):
 | top, strip's north rows under lane 0 | VDD | 6.61 to 6.07 mV, still hot | 6.49 to 6.00 mV | as above |
 | top, strip's north rows under lane 3 | VDD | 6.54 to 6.03 mV, still hot | 6.43 mV before | as above |
 | top, strip's north rows under lane 1 | VDD | hot after only: 5.77 mV, 1.50 times the lower mean | | as above |
+
+VDD straps added halfway between the strip's straps in those rows (T13)
+leave one hot tile of the four spots on the top's own map (6.07 to 6.00 mV,
+1.52 times the mean), and are not adopted (`runs/T13_strip_straps.rst`).
 
 ## Building and testing
 
