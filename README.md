@@ -33,7 +33,10 @@ handed off: setup and hold are met in every mode, by sign-off and by the
 project's flat timing across the hierarchy, on the same database that meets
 the IR limit. T12 is T11 with one hold delay cell taken out of the
 `adc_valid` input; the hot-spot figures and IR maps are T11's, which T12's
-sign-off repeats. Each figure names its run.
+sign-off repeats. Each figure names its run. L8 was built on the flow of
+commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of 80c9912; the
+release commit rebuilds L8 and T12 unchanged, and so does 1c6a21c, whose
+ECO fix T12 never reaches.
 
 Closed, with the run that shows it:
 
