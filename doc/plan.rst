@@ -538,9 +538,10 @@ stand upright at the column's west and east sides, facing each other across
 crosses them with Metal5 pairs under TopMetal1. Every pin edge faces the open
 middle of the column, which reaches the strip.
 
-Final outlines. The partition's outline is 935.52 × 1406.16 um. The top's is
-4675.68 × 1728.72 um (2.70:1, against the planned 2.5:1, because of the
-column's width). Two floorplans at 2.50:1 within the same area were tried at
+Final outlines. The top's outline must be 2.5:1 within 0.1, long side south,
+and ``make check-aspect`` reads that rule from this sentence. The partition's
+outline is 935.52 × 1406.16 um. The top's is 4675.68 × 1728.72 um (2.70:1,
+against the planned 2.5:1, because of the column's width). Two floorplans at 2.50:1 within the same area were tried at
 placement and global route (runs A1 and A2). The column is then 635.5 um,
 narrower than an average SRAM is long (784.48 um), so all three SRAMs stand
 upright in it and split the column's logic, which spills into the strip as in

@@ -171,7 +171,8 @@ def main():
             for drop, x0, y0, x1, y1, count, peak, stack, strap in rows:
                 table.write("\t".join([args.level, args.net, f"{x0:.0f}", f"{y0:.0f}", f"{x1:.0f}", f"{y1:.0f}", str(count),
                                        f"{drop:.2f}", f"{drop / mean:.2f}", f"{1e3 * stack:.3f}", f"{1e3 * strap:.3f}"]) + "\n")
-    print(f"ir_hotspots: {args.level} {args.net}: {len(rows)} hot spots")
+    print(f"ir_hotspots: {args.level} {args.net}: {len(rows)} hot spots; margin of the worst pin "
+          f"{threshold - worst[2]:+.2f} mV to the threshold")
     if args.fail_on_hot and rows:
         print("ir_hotspots: FAIL")
         sys.exit(1)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# IR hot spots of each level and of the flat map
+# IR hot spots of each level and of the flat map; any hot spot fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +12,7 @@ printf 'level\tnet\tx0\ty0\tx1\ty1\ttiles\tworst_mv\tx_mean\tstack_ma\tstrap_ma\
 status=0
 
 spots() {
-    python3 scripts/ir_hotspots.py --table "$table" "$@" || status=1
+    python3 scripts/ir_hotspots.py --fail-on-hot --table "$table" "$@" || status=1
 }
 
 for net in VDD VSS; do

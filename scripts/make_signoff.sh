@@ -11,12 +11,12 @@ build=${BUILD:-build}
 run=${RUN:-make-signoff-$(git rev-parse --short HEAD)}
 log_dir=$build/make_signoff
 mkdir -p "$log_dir"
-summary=$log_dir/summary.txt
-: > "$summary"
-failed=0
+results=$log_dir/results.tsv
+pending=${PENDING:-signoff/pending}
+: > "$results"
 started=$SECONDS
 
-# Run one stage, time it and keep its verdict
+# Run one stage, time it and keep its result; the verdict script classifies it at the end
 stage() {
     local name=$1
     shift
@@ -25,16 +25,17 @@ stage() {
     "$@" > "$log_dir/$name.log" 2>&1
     local status=$?
     local minutes=$(( (SECONDS - begin + 30) / 60 ))
-    local verdict=PASS
-    [ $status -eq 0 ] || verdict="FAIL (exit $status)"
-    if [ "${name#signoff_}" != "$name" ]; then
-        verdict=$(grep -o "SIGNOFF [A-Z]*" "$log_dir/$name.log" | tail -n 1)
-        [ -n "$verdict" ] || verdict="no verdict (exit $status)"
-        [ "$verdict" = "SIGNOFF PASS" ] || status=1
-    fi
-    [ $status -eq 0 ] || failed=1
-    printf '%-28s %-22s %4d min\n' "$name" "$verdict" "$minutes" | tee -a "$summary"
-    return $status
+    local kind=check verdict=""
+    case "$name" in
+        lane_flow|top_flow|handoff) kind=flow ;;
+        signoff_*)
+            kind=signoff
+            verdict=$(grep -o "SIGNOFF [A-Z]*" "$log_dir/$name.log" | tail -n 1)
+            ;;
+    esac
+    printf '%s\t%s\t%d\t%s\t%d\n' "$name" "$kind" "$status" "$verdict" "$minutes" >> "$results"
+    printf '%-28s %-22s %4d min\n' "$name" "${verdict:-exit $status}" "$minutes"
+    [ $status -eq 0 ]
 }
 
 # Run a stage in the background; wait_for takes its verdict
@@ -47,7 +48,7 @@ background() {
 wait_for() {
     local pid
     eval "pid=\$pid_$1"
-    wait "$pid" || failed=1
+    wait "$pid"
 }
 
 # Flows of both levels to GDS, the ECO and fix stages included; the partition's sign-off
@@ -70,6 +71,7 @@ stage flat_timing make BUILD="$build" flat-timing
 stage sample_skew make BUILD="$build" sample-skew
 stage flat_ir make BUILD="$build" flat-ir
 stage ir_hotspots make BUILD="$build" ir-hotspots
+stage top_aspect make BUILD="$build" check-aspect
 stage layout make BUILD="$build" check-layout
 stage pin_order make BUILD="$build" PIN_RUN="$run" check-pins
 stage gds_cells make BUILD="$build" check-gds-cells
@@ -81,10 +83,8 @@ stage handoff_read_back make BUILD="$build" check-handoff
 wait_for antenna_strict_lane
 wait_for antenna_strict
 
-echo "make_signoff: summary, $(( (SECONDS - started + 30) / 60 )) minutes in all, $lane_threads threads for the partition, $top_threads for the top"
-cat "$summary"
-if [ $failed -ne 0 ]; then
-    echo "make_signoff: FAIL"
-    exit 1
-fi
-echo "make_signoff: PASS"
+# Each stage PASS, OPEN where its key stands in the pending list, or FAIL, and the run's verdict
+echo "make_signoff: $(( (SECONDS - started + 30) / 60 )) minutes in all, $lane_threads threads for the partition, $top_threads for the top"
+python3 scripts/signoff_verdict.py "$results" --pending "$pending" --expect $(grep -o '^\(stage\|background\) [a-z_]*' "$0" | cut -d' ' -f2) \
+    | tee "$log_dir/verdict.txt"
+exit "${PIPESTATUS[0]}"

@@ -39,7 +39,7 @@ STAMP ?= flow/common/stamp.sh
 PYTHON_EXE ?= python3
 
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture early-top check-bist check-scan-top \
-  flat-timing sample-skew flat-ir ir-maps ir-hotspots check-pins size-report check-layout check-antenna-strict FORCE
+  flat-timing sample-skew flat-ir ir-maps ir-hotspots check-aspect check-pins size-report check-layout check-antenna-strict FORCE
 FORCE:
 
 # Stamps are refreshed on every run and change their date only when their inputs' content changes. Synthesis
@@ -225,6 +225,10 @@ ir-maps:
 # hot spots by the rule of doc/plan.rst (Power), on both levels' sign-off maps and the flat map
 ir-hotspots:
 	bash scripts/ir_hotspots.sh $(BUILD)/checks/hotspots
+
+# the top's outline against the aspect rule of doc/plan.rst
+check-aspect:
+	python3 scripts/check_aspect.py --def $(TOP_BUILD)/final.def
 
 check-layout:
 	bash scripts/check_layout.sh
