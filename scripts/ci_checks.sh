@@ -33,6 +33,9 @@ check model_tests python3 model/test_model.py
 check signoff_lane signoff run signoff/imc_lane.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_lane
 check signoff_top signoff run signoff/warthog_imc.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top
 
+# own verdict scripts on known inputs
+check verdicts bash scripts/test_verdicts.sh
+
 # four-state run after reset and the tap read-modify-write bound
 check four_state bash scripts/check_four_state.sh
 check rmw bash scripts/check_rmw.sh
