@@ -1,7 +1,6 @@
 # Top clock trees and timing repair
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
-source $::env(TOP_FLOW_DIR)/spread.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/clocks.tcl
 source $::env(COMMON_FLOW_DIR)/area.tcl
@@ -96,7 +95,6 @@ puts [format "cts: clk_sample leaves arrive from %.3f to %.3f ns at the slow cor
 
 # Legalize the tree, its cells spread apart
 puts "cts: [spread_clock_tree] clock cells padded"
-puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 report_utilization "after the trees"
 
@@ -124,7 +122,6 @@ unset_case_analysis $test_ports
 
 # Balance the sample tree again, since legalizing the repair moves its cells
 spread_clock_tree
-puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 for {set round 0} {$round < 2} {incr round} {
@@ -132,7 +129,6 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 spread_clock_tree
-puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 set arrivals [lmap leaf [clock_leaf_arrivals $sample_root $inner_delays] {lindex $leaf 1}]
@@ -164,13 +160,11 @@ foreach inst [$block getInsts] {
   incr scan_buffers
 }
 puts "cts: $scan_buffers scan inputs behind buffers of their own"
-puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
 # Legalize the repair
-puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

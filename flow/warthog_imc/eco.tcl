@@ -86,17 +86,11 @@ puts "eco: [buffer_slow_drivers 1.8 sg13g2_buf_8] long wires buffered"
 
 # Repair slew and load, then setup in the functional mode and hold with the test ports free. The repair sees new
 # nets without wires, and the routed setup came out about 0.1 ns below its figure: aim 0.15 ns above zero.
-# The second pass only sizes and swaps: rebuffering a net that the first pass changed found its global route
-# short of a pin (RSZ-0074), and repairing again after that crashed (run T15).
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
-if {$input eq "6_route"} {
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -verbose
-} else {
-  puts "eco: [repair_leaving_out {repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -sequence sizeup,swap -verbose}] nets held in setup repair"
-}
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -verbose
 unset_case_analysis $test_ports
-puts "eco: [repair_leaving_out {repair_timing -hold -hold_margin 0.05 -verbose}] nets held in hold repair"
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Hold of the shift mode. It times the bridge's crossings from clk_fabric into clk_sample, since the tester drives
 # both clocks from one source: the scan flops' D pins keep their hold check under scan_en, and the sample tree's
@@ -112,7 +106,7 @@ set_input_delay {*}[at_mean_arrival clk_sample] -min 0.0 [get_ports rst_sample_n
 foreach corner $::env(CORNERS) {
   puts "shift mode, [hold_summary clk_sample $corner]"
 }
-puts "eco: [repair_leaving_out {repair_timing -hold -hold_margin 0.05 -verbose}] nets held in hold repair"
+repair_timing -hold -hold_margin 0.05 -verbose
 foreach corner $::env(CORNERS) {
   puts "shift mode after repair, [hold_summary clk_sample $corner]"
 }
@@ -121,7 +115,7 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 set_false_path -hold -from [get_ports rst_sample_n]
 
 # Repair the slew that hold buffers leave at pins with tight limits, such as the SRAMs' 0.6 ns
-puts "eco: [repair_leaving_out {repair_design -slew_margin 20 -cap_margin 20}] nets held in slew repair"
+repair_design -slew_margin 20 -cap_margin 20
 report_sample_spread "after repair"
 
 # Free the long-wire buffers: global_connect passes over cells kept from repair, and their supply pins stayed open
