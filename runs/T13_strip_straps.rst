@@ -3,11 +3,12 @@ T13: VDD straps in the strip's north rows
 
 Trials of the top on the partition of run L8, synthesis of T12 reused, each in
 a build folder of its own. The grid script ``power.tcl`` sources a new stage,
-``strip_straps.tcl``, after pdngen; nothing else changed against T12. The
-script of T13 is commit 2ce0167 on branch ``trial/strip-straps``, and its last
-ECO ran with the fix that the branch's next commit, 516b76f, carries; T13a and
-T13b ran earlier forms of the script, which the list below describes. None is adopted, and
-main builds T12's grid.
+``strip_straps.tcl``, after pdngen; nothing else changed against T12. T13's
+script is the one that commit 2144e0f brought to main for run T15, and its
+last ECO ran with the fix of commit 1c6a21c. The trial branch that held it is
+not kept, so the commits 2ce0167 and 516b76f named below are not in the
+repository. T13a and T13b ran earlier forms of the script, which the list
+below describes. None of the three is adopted on its own.
 
 Cause
 -----

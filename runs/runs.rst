@@ -44,4 +44,9 @@ G2    2869a52  top       DRC        ..        ..        ..         ..        0  
 T13a  2ce0167  top       groute     ..        ..        ..         1,279     ..   ..          strip straps on both rails, 4 threads: strip overflow; VSS dropped
 T13b  2ce0167  top       groute     ..        ..        ..         24        ..   ..          VDD strip straps all along the strip: GRT-0232 after repair
 T13   516b76f  top       fix        +0.143    0         +0.051     0         ..   ..          VDD strip straps out of the middle, ECO fix 1c6a21c; one hot tile left
+T14a  2144e0f  top       groute     ..        ..        ..         0         ..   ..          pin rows padded without straps: placement check failed after antenna repair
+T14   2144e0f  top       groute     -0.489    -5.852    ..         0         ..   ..          pin rows padded, no straps, 6 threads: estimate 0.01 mV under the threshold; not routed
+T15a  2144e0f  top       ECO        ..        ..        ..         ..        ..   ..          padded rows and VDD strip straps: ECO stopped on RSZ-3009, then RSZ-0074
+T15   feccb7f  top       fix        +0.059    0         +0.045     0         0    646,195     strip hot spots cleared on both maps; skew 0.681 ns over 0.6; not adopted
+V1    b3b8d6c  both      verdict    ..        ..        ..         ..        ..   ..          make signoff on R1's build: OPEN (ir_hotspots top_aspect)
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
