@@ -292,11 +292,15 @@ Hand-off files
 signed-off databases in ``build/``. The runs must be named, because the
 manifest records them.
 
-Release 1.0 is commit 2869a52 (tag ``v1.0``). ``make signoff`` builds every
-level from a clean checkout of it, signs both off, runs the project's own
-checks and writes these views, in about two hours on 10 threads for the
-partition and 8 for the top. From a fresh clone it rebuilt L8 and T12 byte
-for byte and passed every stage (run R1).
+Release 1.1 is commit f6962a9, and its database is release 1.0's (commit
+2869a52). ``make signoff`` builds every level from a clean checkout, signs
+both off, runs the project's own checks and writes these views, in about two
+hours on 10 threads for the partition and 8 for the top. Each stage ends in
+PASS, FAIL, or OPEN where its check's key stands in signoff/pending, and the
+run ends in ``make_signoff: OPEN`` while any row stands. From a fresh clone of
+release 1.1 it rebuilt L8 and T12 byte for byte and ended in OPEN (ir_hotspots
+top_aspect), every other stage passing (run R2). Release 1.0 had rebuilt
+them byte for byte before the verdict was added (run R1).
 
 ==============================  ===========================  ==================================================
 file                            copies                       contents
@@ -350,16 +354,22 @@ Open items
 Both levels end their sign-off in SIGNOFF PASS (L8 and T12). These items
 remain open:
 
-- Hot spots remain on the top's VDD map in the north rows of the south strip
-  (see Supply and IR drop). The strip holds the broadcast spine's long-wire
-  buffers and the scan buffers of the capture registers. VDD straps between
-  the strip's straps there (T13) left one hot tile and are not adopted. It is listed in signoff/pending as
-  ``ir_hotspots_strip``.
+- Hot spots remain on the top's VDD map in the south strip's rows under the
+  partitions' pin edges (see Supply and IR drop), where the repair gathers
+  the buffers that drive the partitions' inputs. VDD straps between the
+  strip's straps there (T13) left one hot tile. Padding those rows' buffers
+  and clock cells as well (T15) cleared every spot but raised the sample
+  tree's spread across the hierarchy to 0.681 ns against 0.6 ns, so neither
+  is adopted. It is listed in signoff/pending as ``ir_hotspots``, and ``make
+  ir-hotspots`` fails on it. The spots lie 0.31 mV over the rule's threshold
+  at most and the drop there is 6.07 mV at 1.25 times the power, well within
+  the 24 mV limit.
 - The top's outline is 4675.68 × 1728.72 um, 2.70:1 against the
   specification's 2.5:1, because the centre column needs its width for its
   logic and the three average SRAMs. Floorplans at 2.50:1 within the same
   area (A1 and A2) overflowed four to six times more at global route than
-  T10's floorplan. It is listed in signoff/pending as ``top_aspect``.
+  T10's floorplan. It is listed in signoff/pending as ``top_aspect``, and
+  ``make check-aspect`` fails on it.
 - The top's DRC leaves out the kit's extra rule groups, as a release run of
   over 10,000 cells does. Flat over the whole top they had not ended after
   146 minutes (T5), nor after 300 minutes with signoff 1.6d (G2). The

@@ -49,4 +49,5 @@ T14   2144e0f  top       groute     -0.489    -5.852    ..         0         .. 
 T15a  2144e0f  top       ECO        ..        ..        ..         ..        ..   ..          padded rows and VDD strip straps: ECO stopped on RSZ-3009, then RSZ-0074
 T15   feccb7f  top       fix        +0.059    0         +0.045     0         0    646,195     strip hot spots cleared on both maps; skew 0.681 ns over 0.6; not adopted
 V1    b3b8d6c  both      verdict    ..        ..        ..         ..        ..   ..          make signoff on R1's build: OPEN (ir_hotspots top_aspect)
+R2    f6962a9  both      release    +0.046    0         +0.052     0         0    632,509     make signoff OPEN (ir_hotspots top_aspect) in 118 min; L8, T12 byte for byte; 1.1
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================

@@ -20,23 +20,26 @@ in green, Metal2 in blue. The routed partition is in
 measured power, of each level's own grid (`make ir-maps`) and flat (`make
 flat-ir`), are in `doc/images/` with their run in the name: `ir_imc_lane_*_L8`,
 `ir_warthog_imc_*_T11` and `flat_ir_*_T11` after the hot-spot work, beside
-`*_L7` and `*_T10` before it.
+`*_L7` and `*_T10` before it. `ir_warthog_imc_*_T15` are the maps of run
+T15, which cleared the strip's hot spots but is not adopted.
 
 ## Status
 
-Release 1.0 is commit 2869a52 (tag `v1.0`). Both levels end their whole
-`signoff run` in **SIGNOFF PASS**: the partition `imc_lane` in run L8 and the
-top `warthog_imc` in run T12, built on L8's routed views. `make signoff`
-rebuilt both from a fresh clone of that commit, byte for byte, and passed
-every stage (run R1, section Release 1.0 below). This is the database that is
-handed off: setup and hold are met in every mode, by sign-off and by the
-project's flat timing across the hierarchy, on the same database that meets
-the IR limit. T12 is T11 with one hold delay cell taken out of the
-`adc_valid` input; the hot-spot figures and IR maps are T11's, which T12's
-sign-off repeats. Each figure names its run. L8 was built on the flow of
-commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of 80c9912; the
-release commit rebuilds L8 and T12 unchanged, and so does 1c6a21c, whose
-ECO fix T12 never reaches.
+Release 1.1 is commit f6962a9. Both levels end their whole `signoff run` in
+**SIGNOFF PASS**: the partition `imc_lane` in run L8 and the top
+`warthog_imc` in run T12, built on L8's routed views. `make signoff` rebuilt
+both from a fresh clone of that commit and ended in `make_signoff: OPEN
+(ir_hotspots top_aspect)`: every other stage passed, and the two own checks
+that fail have their rows in `signoff/pending` (run R2, section Release 1.1
+below). This is the database that is handed off: setup and hold are met in
+every mode, by sign-off and by the project's flat timing across the
+hierarchy, on the same database that meets the IR limit. The strip's hot
+spots remain: of three attempts, T15 cleared them but raised the sample
+tree's spread to 0.681 ns, over its 0.6 ns, so it is not adopted. T12 is T11
+with one hold delay cell taken out of the `adc_valid` input; its IR maps are
+T11's, which T12's sign-off repeats. Each figure names its run. L8 was built
+on the flow of commit 65cb9f9, T11 on that of 5967bd1 and T12 on that of
+80c9912; release 1.1 rebuilds L8 and T12.
 
 Closed, with the run that shows it:
 
@@ -112,24 +115,43 @@ Closed, with the run that shows it:
 - the routed ECO numbers its long-wire buffers after those of an earlier
   pass (commit 1c6a21c). T13's second pass had stopped on a name that existed
   already (ODB-0440); with the fix T12's ECO, fix and final databases rebuild
-  byte for byte, so release 1.0's figures stand.
+  byte for byte, so release 1.0's figures stand;
+- the verdict of `make signoff`: each own check is PASS, FAIL, or OPEN where
+  it fails and its key stands in `signoff/pending`, with the row printed, and
+  the run ends in `make_signoff: PASS`, `OPEN` with the open keys, or `FAIL`.
+  `make ir-hotspots` fails on any hot spot, and `make check-aspect` judges
+  the top's outline against the rule of 2.5:1 within 0.1, long side south,
+  that `doc/plan.rst` states. On release 1.0's build the run ended in OPEN
+  (ir_hotspots top_aspect), and in FAIL against a copy of the pending list
+  without the `top_aspect` row (run V1); CI runs both scripts on known
+  inputs (`scripts/test_verdicts.sh`);
+- an IR estimate before detailed routing (`scripts/ir_estimate.sh`): the
+  global-route database filled as routing fills it, each cell at the power
+  of the same instance in the signed-off top or the mean of its kind, solved
+  flat at 1.25 times and judged by the hot-spot rule. On T12 it finds the
+  sign-off map's strip spots at the same places (`runs/T14_T15_pin_rows.rst`).
 
-Open (the first two are listed in `signoff/pending`):
+Open (the first two are listed in `signoff/pending`, and `make signoff` ends
+in OPEN while they stand):
 
-- `ir_hotspots_strip`: by the plan's rule four hot spots stay on the top's
-  VDD map, the strip's north rows under lanes 0, 3 and 1 (6.07, 6.03, 5.77
-  and 5.76 mV at 1.25 times, 1.58 to 1.50 times the top's mean, T12; 6.61 and
-  6.54 mV under lanes 0 and 3 before). Their rail via stacks, 60 um apart,
-  carry 1.05 to 1.35 times the 99th percentile on the flat map, and the rows draw 17.6 of the
-  strip's 31.4 mW. Run T13 added VDD straps halfway between the strip's
-  straps there, out of the strip's middle, where the spine converges on the
-  column (`runs/T13_strip_straps.rst`). It routed and met its own timing
-  (+0.143 ns at slow), but on the sign-off command's map one tile stays hot
-  (6.00 mV, 1.52 times the mean): the north rows' buffers moved with the new
-  grid and gathered at other stacks. T13 has no whole sign-off run and is not
-  adopted (branch `trial/strip-straps`);
-- `top_aspect`: the top is 4675.68 x 1728.72 um, 2.70:1 against about 2.5:1.
-  T1 at 2.47:1 overflowed by 10,467; A1 and A2 at 2.50:1 within the area goal
+- `ir_hotspots`: by the plan's rule four hot spots stay on the top's VDD
+  map, in the strip's rows under the partitions' pin edges below lanes 0, 3
+  and 1 (6.07, 6.03, 5.77 and 5.76 mV at 1.25 times, 1.58 to 1.50 times the
+  top's mean, T12). The repair gathers the buffers that drive the
+  partitions' inputs there, and the rows are 90 to 100% full where the pins
+  gather. Three attempts were made (`runs/T13_strip_straps.rst`,
+  `runs/T14_T15_pin_rows.rst`). VDD straps halfway between the strip's
+  straps (T13) left one hot tile (6.00 mV, 1.52 times the mean). Padding the
+  buffers and clock cells of those rows by half their width (T14) left
+  0.01 mV to the threshold by estimate and was not routed. Both together
+  (T15) cleared every spot on the top's map and the flat map (VDD worst 5.64
+  mV, 0.21 mV under the threshold) and met setup (+0.059 ns) and hold
+  (+0.045 ns), but the sample tree's spread across the hierarchy rose to
+  0.681 ns at slow against 0.6 ns, because the routed ECO left the leaf of
+  the capture register `u_adc_capture.bc_valid` early. T15 is not adopted;
+  its flow is commit feccb7f, and balancing that leaf is its next step;
+- `top_aspect`: the top is 4675.68 x 1728.72 um, 2.70:1 against about 2.5:1
+  (`make check-aspect` fails it). T1 at 2.47:1 overflowed by 10,467; A1 and A2 at 2.50:1 within the area goal
   (column 635.5 um, narrower than an average SRAM is long, so all three stand
   upright in it) overflowed four to six times more than T10's floorplan
   (`runs/A1_A2_top_aspect.rst`);
@@ -141,10 +163,31 @@ Open (the first two are listed in `signoff/pending`):
   copy, they find nothing: that copy now keeps each wire and its via pads as
   one shape, so the earlier `tool:` row `merged_layout_cut` is closed
   (`runs/G2_merged_cut_retry.rst`);
+- T15 met two stops of the repair tool in the routed ECO, which T12 never
+  meets: a hold repair that finds no load to buffer (RSZ-3009), and a repair
+  on a net whose global route misses pins (RSZ-0074), after which running the
+  repair again crashed. T15's ECO worked round them (commit feccb7f); release
+  1.1's ECO is T12's and has no such work-round.
+
+## Release 1.1
+
+Commit f6962a9. `make signoff` ran from a fresh clone beside the locked
+limits, so that the sign-off command's lock check ran, with an empty build
+folder, at 10 threads for the partition and 8 for the top, and ended in
+`make_signoff: OPEN (ir_hotspots top_aspect)` after 118 minutes. Both sign-off runs ended in SIGNOFF PASS (30 checks on the
+partition, 31 on the top, the lock check passing), and so did `signoff run
+--release` on both levels on that build. The rebuilt databases are L8's and
+T12's byte for byte. Record:
+`runs/R2_release.rst`.
+
+Against release 1.0 it brings the verdict of `make signoff`, the aspect
+check, the failing hot-spot check, the IR estimate before routing, the
+verdict tests in CI, and the records of T14, T15 and V1. The design is
+release 1.0's.
 
 ## Release 1.0
 
-Commit 2869a52, tag `v1.0`. `make signoff` ran from a fresh clone with an
+Commit 2869a52. `make signoff` ran from a fresh clone with an
 empty build folder, at 10 threads for the partition and 8 for the top, and
 ended in PASS after 128 minutes: the partition's flow 26 minutes and its
 sign-off 24 (SIGNOFF PASS, beside the top's flow), the top's flow 68 and its
@@ -160,8 +203,8 @@ had not written; 2869a52 fixes that. Record: `runs/R1_release.rst`.
 ## Targets against results
 
 Every figure is from the run named beside it. Release 1.0 (commit 2869a52)
-rebuilt L8 and T12 byte for byte and repeated their sign-off and own checks
-with the same figures (run R1).
+and release 1.1 (commit f6962a9) rebuilt L8 and T12 byte for byte and repeated their
+sign-off and own checks with the same figures (runs R1 and R2).
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -176,7 +219,7 @@ with the same figures (run R1).
 | hold, top, fast | 0 ns | +0.052 ns, sign-off, every mode; flat +0.012 ns | T12 |
 | skew in the sample domain | 0.6 ns across the hierarchy | 0.580 ns at slow, 0.347 ns at fast, flat on the routed top | T12 |
 | static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW, fed at the north ends (L8); top 5.40 mV at 246.81 mW, sign-off (T11, T12); flat 6.57 mV at 1.25 times the measured power (T11) | L8, T11, T12 |
-| hot spots cleared, drop before and after at 1.25 times | each recorded | partition south middle 4.04 to 2.83 mV; top under average SRAM 1 8.65 to 4.63 mV; the strip's north rows under lanes 0, 1 and 3 still hot by the rule, 6.61 to 6.07 mV at worst (open) | L7 to L8, T10 to T11 |
+| hot spots cleared, drop before and after at 1.25 times | each recorded | partition south middle 4.04 to 2.83 mV; top under average SRAM 1 8.65 to 4.63 mV; the strip's north rows under lanes 0, 1 and 3 still hot by the rule, 6.61 to 6.07 mV at worst (open; T15 cleared them to 5.64 mV but missed the skew) | L7 to L8, T10 to T11, T15 |
 | partition utilization | 52% | 51.6% routed (477,712 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L8 |
 | channels between partitions | at most 30 um | 24.48 um | T12 |
 | partition outline | about 1.5:1, at most 1,316,000 um2 | 935.52 x 1406.16 um, 1.50:1, 1,315,494 um2 | L8 |
@@ -198,6 +241,11 @@ power-virus power (`make ir-hotspots`, `runs/T11_top_hot_spots.rst`):
 VDD straps added halfway between the strip's straps in those rows (T13)
 leave one hot tile of the four spots on the top's own map (6.07 to 6.00 mV,
 1.52 times the mean), and are not adopted (`runs/T13_strip_straps.rst`).
+With the rows' buffers and clock cells also padded (T15) no tile is hot on
+either map, on either rail (VDD 6.07 to 5.64 mV on the top's map, 6.00 to
+5.52 mV flat; VSS 6.75 to 6.64 and 6.57 to 6.48 mV), with setup +0.059 ns,
+hold +0.045 ns and the sample skew 0.681 ns at slow, over its 0.6 ns; T15 is
+not adopted (`runs/T14_T15_pin_rows.rst`).
 
 ## Building and testing
 
@@ -212,11 +260,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's checks, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the four-state run and
-the read-modify-write check, the partition flow through
+lock,design,bench,coverage,mutants` on both levels, the verdict and aspect
+scripts on known inputs, the four-state run and the read-modify-write check,
+the partition flow through
 placement with its constraint, macro and supply checks, the floorplan and
 scan check, and `signoff run --early` on both levels, and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. From a fresh clone with an empty home it passed 10 of
+10 at commit 00b28c5.
 
 Other targets:
 
@@ -230,10 +280,11 @@ Other targets:
 | `make check-scan-lane`, `make check-scan-top`, `make check-bist` | scan shift through the partition's and the top's chains, BIST on the top's final netlist |
 | `make flat-timing`, `make sample-skew`, `make flat-ir`, `make check-layout` | flat timing of every mode, sample-domain skew across the hierarchy, flat IR at 1.25 times the power, utilization and channels |
 | `make check-antenna-strict`, `make check-antenna-strict-lane` | the stricter copy of the kit's antenna deck on the top's GDS (partitions and SRAMs read flat, about 21 minutes) and on the partition's; a ratio over 220 fails |
-| `make ir-hotspots`, `make ir-maps IR_RUN=...` | hot spots by the plan's rule on each level's sign-off map and the flat map; drop maps of each level's own grid |
+| `make ir-hotspots`, `make ir-maps IR_RUN=...` | hot spots by the plan's rule on each level's sign-off map and the flat map, failing on any; drop maps of each level's own grid |
+| `make check-aspect`, `bash scripts/ir_estimate.sh --stage ...` | the top's outline against the plan's aspect rule; the IR estimate of a placed top by the hot-spot rule |
 | `make check-pins PIN_RUN=...`, `make size-report`, `make check-gds-cells` | pin order of both levels checked and tabulated, cells as placed, shared GDS cell names alike |
 | `make handoff HANDOFF_RUN=...`, `make check-handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC and port budgets a mode, `manifest.csv`), read back in fresh sta, OpenROAD and KLayout sessions |
-| `make signoff` | every level rebuilt from a clean checkout, `signoff run` on both, every own check and the hand-off views, with a timed summary; hours, outside CI |
+| `make signoff` | every level rebuilt from a clean checkout, `signoff run` on both, every own check and the hand-off views, each stage PASS, OPEN or FAIL and a verdict line; hours, outside CI |
 | `bash tests/bench/run.sh` | the bench's runs with Verilator, locally |
 
 `build/` is a link to a folder outside the checkout (for example
