@@ -53,11 +53,13 @@ bash scripts/flat_ir.sh --top-db "$out/filled.odb" --top-power "$out/power.tsv" 
     --lane-power "$lane_power" --out "$out" || exit 1
 
 # Judge the top's cells by the hot-spot rule, with the flat share and with the top grid's own share,
-# which stands in for the sign-off command's map of the top until the top is routed
+# which stands in for the sign-off command's map of the top until the top is routed. An attempt goes on to detailed
+# routing only with 0.25 mV to spare, since routing and the final power move the map by about that much
 status=0
 for net in VDD VSS; do
     for share in 24 12; do
         python3 scripts/ir_hotspots.py --level "flat_top_share_$share" --net $net --share-mv $share --fail-on-hot \
+            --required-margin-mv 0.25 \
             --voltage "$out/top_$net.csv" --current "$out/top_${net}_current.csv" || status=1
     done
 done

@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--tile", type=float, default=20.0, help="tile edge in um")
     parser.add_argument("--table", help="append the hot spots to this tab-separated file")
     parser.add_argument("--fail-on-hot", action="store_true", help="exit non-zero when a hot spot is found")
+    parser.add_argument("--required-margin-mv", type=float, default=0.0,
+                        help="with --fail-on-hot, also fail when the worst pin is closer than this to the threshold")
     args = parser.parse_args()
 
     # Level figures
@@ -175,6 +177,10 @@ def main():
           f"{threshold - worst[2]:+.2f} mV to the threshold")
     if args.fail_on_hot and rows:
         print("ir_hotspots: FAIL")
+        sys.exit(1)
+    if args.fail_on_hot and threshold - worst[2] < args.required_margin_mv:
+        print(f"ir_hotspots: FAIL: the worst pin is {threshold - worst[2]:+.2f} mV from the threshold, "
+              f"{args.required_margin_mv:.2f} mV required")
         sys.exit(1)
     print("ir_hotspots: PASS" if args.fail_on_hot else "ir_hotspots: done")
 

@@ -31,5 +31,10 @@ expect verdict_stale_row 1 "make_signoff: FAIL (layout)" \
     python3 scripts/signoff_verdict.py $cases/verdict/results.tsv --pending $cases/verdict/pending_stale_row
 expect verdict_no_result 1 "make_signoff: FAIL (top_flow_missing)" \
     python3 scripts/signoff_verdict.py $cases/verdict/results.tsv --pending $cases/verdict/pending_open --expect top_flow_missing
+expect ir_margin_clear 0 "ir_hotspots: PASS" python3 scripts/ir_hotspots.py --level case --net VDD --share-mv 12 \
+    --fail-on-hot --required-margin-mv 0.25 --voltage $cases/ir_margin/clear_VDD.csv --current $cases/ir_margin/VDD_current.csv
+expect ir_margin_near 1 "ir_hotspots: FAIL: the worst pin is +0.22 mV from the threshold" python3 scripts/ir_hotspots.py \
+    --level case --net VDD --share-mv 12 --fail-on-hot --required-margin-mv 0.25 \
+    --voltage $cases/ir_margin/near_VDD.csv --current $cases/ir_margin/VDD_current.csv
 
 [ $failed -eq 0 ] && echo "test_verdicts: PASS" || { echo "test_verdicts: FAIL"; exit 1; }
