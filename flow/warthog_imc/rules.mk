@@ -62,7 +62,7 @@ $(TOP_BUILD)/stamps/cts: FORCE
 	  flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/groute: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl $(TOP_FLOW_DIR)/picture.py \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl \
 	  flow/common/timing.tcl flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES) -- "$(GROUTE_SLACK_FLOOR)"
 
 $(TOP_BUILD)/stamps/route: FORCE
@@ -124,9 +124,11 @@ TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g
 GROUTE_SLACK_FLOOR ?= -1.1
 $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/groute
 	GROUTE_SLACK_FLOOR=$(GROUTE_SLACK_FLOOR) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_groute.log $(TOP_FLOW_DIR)/groute.tcl
-	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_groute.def $(TOP_BUILD)/warthog_imc_cells.png cells $(TOP_PICTURE_LEFS)
 
-top-groute: $(TOP_BUILD)/5_groute.odb
+$(TOP_BUILD)/warthog_imc_cells.png: $(TOP_BUILD)/5_groute.odb $(TOP_FLOW_DIR)/picture.py
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/5_groute.def $@ cells $(TOP_PICTURE_LEFS)
+
+top-groute: $(TOP_BUILD)/5_groute.odb $(TOP_BUILD)/warthog_imc_cells.png
 
 # detailed route and fill
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_groute.odb $(TOP_BUILD)/stamps/route
@@ -175,7 +177,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LANE_GDS) $(TOP_BUILD)/stam
 top-gds: $(TOP_BUILD)/final.gds
 
 # picture of the final top's wires by layer, committed as doc/images/top_routed.png
-$(TOP_BUILD)/warthog_imc_routed.png: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/warthog_imc_routed.png: $(TOP_BUILD)/final.odb $(TOP_FLOW_DIR)/picture.py
 	$(PYTHON_EXE) $(TOP_FLOW_DIR)/picture.py $(TOP_BUILD)/final.def $@ wires $(TOP_PICTURE_LEFS)
 
 top-picture: $(TOP_BUILD)/warthog_imc_routed.png
