@@ -221,3 +221,69 @@ Findings
        average update was re-timed (T3)
      - open
 
+Release 1.2 change
+------------------
+
+Release 1.2 clears the strip's hot spots on the present outline with the
+measures of run T15, balances every sample leaf before and after the routed
+ECO with an aim of 0.55 ns of skew across the hierarchy at slow, and makes
+one more trial of the outline. As first written, the change grew the strip by
+141.6 um to reach 2.5:1 and raised the outline goal to 8,750,000 um2. It was
+reviewed in the same way, against the requirements and the whole
+specification, and fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R19
+     - The outline goal of 8,090,000 um2 joined the targets at RTL freeze.
+       Raising it to 8,750,000 um2 to reach 2.5:1 relaxes a frozen target by
+       8.2%. Within the goal, 2.5:1 within 0.1 needs a width of at most about
+       4,586 um, and no attempt has tried a width between A1's 4,495.68 um
+       and T10's 4,675.68 um.
+     - serious
+     - The goal of 8,090,000 um2 is kept and the strip keeps its height. One
+       outline trial at the width bound of about 4,586 um (a column near
+       726 um) is placed and globally routed and judged against T10's
+       overflow. ``top_aspect`` stays listed with its attempts.
+     - run A3 (overflow against T10's floorplan, setup at placement)
+     - not run yet
+   * - R20
+     - An IR gate at global route set 0.25 mV under the top grid's share of
+       9.6 mV passes T12, whose VDD drop of 4.86 mV keeps 4.7 mV to that
+       share while four hot spots stand on the same map.
+     - moderate
+     - The gate is the hot-spot rule of the specification (Power, Hot spots)
+       with a margin of 0.25 mV. Every tile must lie at least 0.25 mV under
+       1.5 times its level's mean at 1.25 times the power, on both rails,
+       with the flat share and with the top grid's own share. It is applied
+       to the IR estimate at global route of each attempt, before detailed
+       routing.
+     - IR estimate at global route, runs T16 onward
+     - not run yet
+   * - R21
+     - A skew aim of 0.55 ns moves the port registers' place in the sample
+       tree, and with it their slack against the port budgets.
+     - moderate
+     - The port budgets count from the mean clock arrival, so the aim takes
+       no time from the ports. Each attempt reports the setup at slow of
+       every port group (``adc_``, ``dec_``, ``tune_``, ``ahb_``) beside the
+       skew.
+     - port-group setup and skew in each attempt's record, runs T16 onward
+     - not run yet
+   * - R22
+     - An outline trial that is not a whole number of rows is snapped by the
+       floorplan and can end over the goal. A strip of 444 um is 117.46 rows
+       of 3.78 um, and 118 rows put the outline over even the raised goal.
+     - minor
+     - Every outline trial is snapped to whole rows first, then checked
+       against the goal of 8,090,000 um2.
+     - run A3
+     - not run yet
