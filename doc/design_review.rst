@@ -254,7 +254,7 @@ specification, and fixed as below.
        726 um) is placed and globally routed and judged against T10's
        overflow. ``top_aspect`` stays listed with its attempts.
      - run A3 (overflow against T10's floorplan, setup at placement)
-     - not run yet
+     - A3 run: 5,654 overflow before rip-up against 3,156 for T12's floorplan, not adopted; goal kept
    * - R20
      - An IR gate at global route set 0.25 mV under the top grid's share of
        9.6 mV passes T12, whose VDD drop of 4.86 mV keeps 4.7 mV to that
@@ -286,4 +286,4 @@ specification, and fixed as below.
      - Every outline trial is snapped to whole rows first, then checked
        against the goal of 8,090,000 um2.
      - run A3
-     - not run yet
+     - A3 run: 89 whole rows, 8,078,708 um2 after snapping, under the goal

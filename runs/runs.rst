@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run names the commit that holds its flow and its record; a failed try inside a record (a letter after the run) is on the flow that its record describes. Figures are the run's own extraction, setup at the slow corner and hold at the fast corner; '..' marks a figure the run did not reach. A1, A2 and T11a are placement and global-route trials in folders of their own.
+Each run names the commit that holds its flow and its record; a failed try inside a record (a letter after the run) is on the flow that its record describes. Figures are the run's own extraction, setup at the slow corner and hold at the fast corner; '..' marks a figure the run did not reach. A1, A2, A3 and T11a are placement and global-route trials in folders of their own.
 
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
 run   commit   level     stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  result
@@ -34,6 +34,7 @@ L8g   65cb9f9  imc_lane  ECO        +0.182    0         +0.013     0         139
 L8    65cb9f9  imc_lane  grid       +0.182    0         +0.012     0         0    477,712     grid clean-up stage; SIGNOFF PASS, hot spot cleared
 A1    d4f5993  top       groute     +0.059    0         ..         12,658    ..   ..          2.50:1, SRAM 2 upright on the column's south end; not adopted
 A2    d4f5993  top       groute     -0.304    -0.361    ..         16,832    ..   ..          2.50:1, SRAMs 0 and 1 on the south end; not adopted
+A3    6194fbe  top       groute     -0.264    ..        ..         5,654     ..   ..          2.60:1 at the width bound, column 722.88 um, SRAMs upright in its north part; not adopted
 G1    dc7ade5  both      GDS        ..        ..        ..         ..        0    ..          unique via cell names; merged-layout cut is the tool's
 T11b  5967bd1  top       fix        +0.011    0         +0.035     0         ..   ..          clock rule at 0.4 ns: skew 0.736 ns; SRAM output 70 fF
 T11   5967bd1  top       fix        +0.046    0         +0.051     0         0    632,525     on L8; SIGNOFF PASS; SRAM 1 hot spot cleared; flat -0.019
