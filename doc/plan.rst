@@ -525,6 +525,20 @@ tracks, 302.4 um (472 long nets at 3.21 usable tracks per um need 244.7 um).
 The channels are 24.48 um, so that the lane pitch is 16 TopMetal1 pitches of
 60 um and every channel holds one supply pair.
 
+The strip's track budget is checked at global route, at the cut just west of
+the column, where the long nets of lanes 0 and 1 pass. There the router puts
+266 to 279 nets on Metal3's 356 usable tracks (75 to 78%) and 365 to 384 on
+Metal5's 604 (60 to 64%) in runs T12 to T16, against the 60% that sized the
+strip. It fills Metal3 first, since the strip's pins and registers sit on the
+lower layers, and the two layers together are 66 to 69% full with no
+overflow. So the strip routes, but it has no spare horizontal tracks at that
+cut. More long nets, such as the wider correlation and update buses at
+``TAPS = 3``, need a taller strip, about 52 um for each 100 nets at the 60%
+share, and the padding of the pin rows (runs T14 to T16) leaves the count
+unchanged within 13 nets. An outline trial that grew the strip by 34 um (run
+A3) gained 40 Metal3 tracks and 66 nets at the cut, because the narrower
+column pushed its logic into the strip.
+
 Each average SRAM brings about 220 signal nets out of its pin edge. With
 SRAMs 0 and 1 facing each other across 80 um, the global route overflowed
 inside that channel and at its mouth (run T2). With SRAM 2 back to back with
@@ -546,7 +560,12 @@ placement and global route (runs A1 and A2). The column is then 635.5 um,
 narrower than an average SRAM is long (784.48 um), so all three SRAMs stand
 upright in it and split the column's logic, which spills into the strip as in
 T1. Both overflowed four to six times more than T10's floorplan, and T10's
-column at 2.5:1 needs 8.74 mm2, 8% over the area goal. The outline stays at
+column at 2.5:1 needs 8.74 mm2, 8% over the area goal. Within the goal of
+8,090,000 um2 the rule allows a width of at most about 4,586 um. A trial at
+that bound (run A3, 4583.04 × 1762.74 um, 2.60:1 in whole rows, a column of
+722.88 um with the three SRAMs upright in its north part) still overflowed
+1.8 times as much as T12's floorplan before rip-up, because the column's logic
+again spilled into the strip. The outline stays at
 2.70:1, listed as ``top_aspect`` in ``signoff/pending``. The supply taps stand on TopMetal2 at x = 468, 1403, 2338,
 3273 and 4208 um, at y = 1709.1 um for VDD and y = 1679.1 um for VSS. The
 flow computes these figures from the partition's abstract and the synthesized
