@@ -1,6 +1,7 @@
 # Top clock trees and timing repair
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
+source $::env(TOP_FLOW_DIR)/spread.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/clocks.tcl
 source $::env(COMMON_FLOW_DIR)/area.tcl
@@ -75,9 +76,16 @@ foreach clock {clk_sample clk_fabric} {
 set sample_root [$block findNet clk_sample]
 puts "cts: [isolate_clock_sinks $sample_root sg13g2_buf_8] leaf buffers for sinks on inner nets"
 
+# Legalize the tree with its padding before balancing, so that each leaf is timed where it will stand. Padding
+# the pin rows after balancing moved leaf buffers and took the latest leaf from 4.31 to 4.54 ns (run T15).
+puts "cts: [spread_clock_tree] clock cells padded"
+puts "cts: [spread_pin_rows] cells padded in the pin rows"
+detailed_placement
+
 # Balance the leaves of the sample tree at the slow corner. The builder leaves them 0.7 ns apart, mainly
 # between gated and free branches. Delay cells ahead of each early leaf's driver bring it within a tolerance
 # of the arrival that all but the latest 2% reach; a partition counts with the mean of its inner clock paths.
+# Each round legalizes its cells before the next is timed.
 set lane_view [lsearch -inline $::env(SLOW_LIB_FILES) *imc_lane_slow.lib]
 set inner_delays [dict create imc_lane [liberty_clock_tree_delay $lane_view]]
 set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
@@ -85,17 +93,20 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 set target [clock_leaf_target $sample_root $inner_delays 0.98]
-for {set round 0} {$round < 3} {incr round} {
-  balance_clock_leaves $sample_root $inner_delays $delay_stages $target 0.06
-  estimate_parasitics -placement
+proc balance_rounds {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    trim_clock_leaves $::sample_root $::inner_delays [expr {$::target + 0.08}] 0.02
+    balance_clock_leaves $::sample_root $::inner_delays $::delay_stages $::target 0.06
+    spread_clock_tree
+    spread_pin_rows
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
+balance_rounds 3
 set arrivals [lmap leaf [clock_leaf_arrivals $sample_root $inner_delays] {lindex $leaf 1}]
 puts [format "cts: clk_sample leaves arrive from %.3f to %.3f ns at the slow corner" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# Legalize the tree, its cells spread apart
-puts "cts: [spread_clock_tree] clock cells padded"
-detailed_placement
 report_utilization "after the trees"
 
 # Time the ports against the built trees. Clock nets get wire parasitics only once the clocks are propagated.
@@ -122,15 +133,10 @@ unset_case_analysis $test_ports
 
 # Balance the sample tree again, since legalizing the repair moves its cells
 spread_clock_tree
+puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-  balance_clock_leaves $sample_root $inner_delays $delay_stages $target 0.06
-  estimate_parasitics -placement
-}
-spread_clock_tree
-detailed_placement
-estimate_parasitics -placement
+balance_rounds 2
 set arrivals [lmap leaf [clock_leaf_arrivals $sample_root $inner_delays] {lindex $leaf 1}]
 puts [format "cts: clk_sample leaves arrive from %.3f to %.3f ns at the slow corner after repair" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
@@ -160,11 +166,13 @@ foreach inst [$block getInsts] {
   incr scan_buffers
 }
 puts "cts: $scan_buffers scan inputs behind buffers of their own"
+puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
 # Legalize the repair
+puts "cts: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

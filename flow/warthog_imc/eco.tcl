@@ -64,33 +64,52 @@ puts "eco: [isolate_clock_sinks $sample_root sg13g2_buf_8] sample leaf buffers f
 puts "eco: [isolate_clock_sinks $fabric_root sg13g2_buf_8] fabric leaf buffers for sinks on inner nets"
 puts "eco: [upsize_slow_clock_leaves [list $sample_root $fabric_root] 0.19] clock drivers resized"
 
-# Delay each sample leaf whose earliest sink arrives over 0.35 ns before the latest sink, towards 0.30 ns before it,
-# so that the spread stays within the 0.6 ns of the sample domain. A partition counts with its shortest inner path.
-# Routing the new cells' nets widened the estimate by 0.04 ns (0.554 to 0.594 ns in a trial on run T5's database).
+# Keep every sample leaf between 0.30 ns before the latest partition sink and that sink, so that the spread stays
+# well within the 0.6 ns of the sample domain. The partitions' sinks are the anchor because the ECO moves none of
+# them: anchored on the latest sink of all, the second pass chased the first pass's own late leaves (462 more cells
+# and 0.09 ns of setup lost in run T6). A partition counts with its shortest inner path where a leaf may be early,
+# and with its longest where one may be late.
 set lane_early [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 0]]
+set lane_late [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 1]]
 foreach inst [$block getInsts] {
   if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> number] && $number > $::clock_delay_cells} {
     set ::clock_delay_cells $number
   }
 }
-set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
-# Balance in the first pass only: in the second, the figure chases the first pass's delay cells, and another
-# 462 cells left the setup 0.09 ns short (run T6).
-if {$input eq "6_route"} {
-  balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$latest - 0.30}] 0.05
-  report_sample_spread "balanced, new nets without wires"
+set anchor ""
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set arrival [expr {[get_property [sta::find_pin $lane/clk_sample] arrival_max_rise] + [dict get $lane_late imc_lane]}]
+  if {$anchor eq "" || $arrival > $anchor} {
+    set anchor $arrival
+  }
 }
+puts [format "eco: latest partition sink %.3f ns at slow, leaves kept from %.3f ns to it" $anchor [expr {$anchor - 0.30}]]
+
+# Trim late leaves and delay early ones in rounds, timed again after each, since a delay cell ahead of a long
+# wire sharpens the slew into the leaf's driver and the leaf then comes out earlier than the cell's own delay says
+set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
+for {set round 0} {$round < 3} {incr round} {
+  trim_clock_leaves $sample_root $lane_late $anchor 0.02
+  balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$anchor - 0.30}] 0.05
+}
+report_sample_spread "balanced, new nets without wires"
 
 # Buffer each long wire whose driver's slew at slow exceeds 1.8 ns, against the limit of 2.5 ns
 puts "eco: [buffer_slow_drivers 1.8 sg13g2_buf_8] long wires buffered"
 
 # Repair slew and load, then setup in the functional mode and hold with the test ports free. The repair sees new
 # nets without wires, and the routed setup came out about 0.1 ns below its figure: aim 0.15 ns above zero.
+# The second pass only sizes and swaps: rebuffering a net that the first pass changed found its global route
+# short of a pin (RSZ-0074), and repairing again after that crashed (run T15).
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -verbose
+if {$input eq "6_route"} {
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -verbose
+} else {
+  puts "eco: [repair_leaving_out {repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_gate_cloning -sequence sizeup,swap -verbose}] nets held in setup repair"
+}
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 0.05 -verbose
+puts "eco: [repair_leaving_out {repair_timing -hold -hold_margin 0.05 -verbose}] nets held in hold repair"
 
 # Hold of the shift mode. It times the bridge's crossings from clk_fabric into clk_sample, since the tester drives
 # both clocks from one source: the scan flops' D pins keep their hold check under scan_en, and the sample tree's
@@ -106,7 +125,7 @@ set_input_delay {*}[at_mean_arrival clk_sample] -min 0.0 [get_ports rst_sample_n
 foreach corner $::env(CORNERS) {
   puts "shift mode, [hold_summary clk_sample $corner]"
 }
-repair_timing -hold -hold_margin 0.05 -verbose
+puts "eco: [repair_leaving_out {repair_timing -hold -hold_margin 0.05 -verbose}] nets held in hold repair"
 foreach corner $::env(CORNERS) {
   puts "shift mode after repair, [hold_summary clk_sample $corner]"
 }
@@ -115,7 +134,7 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 set_false_path -hold -from [get_ports rst_sample_n]
 
 # Repair the slew that hold buffers leave at pins with tight limits, such as the SRAMs' 0.6 ns
-repair_design -slew_margin 20 -cap_margin 20
+puts "eco: [repair_leaving_out {repair_design -slew_margin 20 -cap_margin 20}] nets held in slew repair"
 report_sample_spread "after repair"
 
 # Free the long-wire buffers: global_connect passes over cells kept from repair, and their supply pins stayed open

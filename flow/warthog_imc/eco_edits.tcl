@@ -182,3 +182,35 @@ proc buffer_slow_drivers {limit buffer_name} {
   }
   return $added
 }
+
+# Run a repair, leaving out a net that it cannot buffer. repair_timing -hold can pick a driver, find no load
+# to put the delay before (RSZ-3015) and stop with RSZ-3009: hold that net, run the repair again, and free
+# the held nets at the end. A repair that stops on a net whose global route misses pins (RSZ-0074) keeps
+# what it did and is not run again, since running it again crashed (run T15).
+proc repair_leaving_out {command} {
+  set held {}
+  while 1 {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+      break
+    }
+    if {[regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $output -> name]} {
+      puts "eco: the repair stopped on net $name, whose global route misses pins, and is not run again"
+      break
+    }
+    if {![regexp {insert_buffer failed on drvr_pin '([^']+)'} "$output $message" -> pin] || [llength $held] >= 5} {
+      error $message
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set_dont_touch $net
+    lappend held $net
+    puts "eco: the repair stopped at net [get_full_name $net], so the net is held and the repair runs again"
+  }
+  foreach net $held {
+    unset_dont_touch $net
+  }
+  return [llength $held]
+}

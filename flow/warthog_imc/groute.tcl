@@ -1,8 +1,10 @@
 # Top global route, repair and antenna diodes
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
+source $::env(TOP_FLOW_DIR)/spread.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/area.tcl
+source $::env(TOP_FLOW_DIR)/ports.tcl
 open_stage $::env(TOP_BUILD)/4_cts.odb
 source $::env(TOP_FLOW_DIR)/plan.tcl
 set block [ord::get_db_block]
@@ -43,6 +45,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   }
 }
 global_connect
+puts "groute: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 puts "groute: $diodes diodes at the partitions' pins and the gates they drive"
 
@@ -149,8 +152,13 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeu
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 global_route -start_incremental
+puts "groute: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Take the padding off before antenna repair, which puts its diodes beside the pins without it and
+# would then fail the placement check
+set_placement_padding -instances [get_cells *] -left 0 -right 0
 
 # Repair antennas with a margin on the ratio, since detailed routing lengthens some wires
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -211,6 +219,10 @@ foreach corner $::env(CORNERS) {
       puts $summary $line
     }
   }
+}
+foreach line [port_group_summary slow] {
+  puts $line
+  puts $summary $line
 }
 puts $summary "groute: total overflow $overflow, $antennas antenna violations"
 close $summary

@@ -1,6 +1,7 @@
 # Top placement
 
 source $::env(COMMON_FLOW_DIR)/open.tcl
+source $::env(TOP_FLOW_DIR)/spread.tcl
 open_stage $::env(TOP_BUILD)/2_floorplan.odb
 read_constraints $::env(TOP_SDC)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -73,6 +74,7 @@ report_clock_slack gplace
 write_stage $::env(TOP_BUILD)/3_1_gplace.odb
 
 # Legalize before timing repair: repair_design drops buffers on wires that cross the partitions, and moving them out later costs 0.5 ns.
+puts "place: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 
@@ -85,10 +87,12 @@ estimate_parasitics -placement
 report_clock_slack repair
 
 # legalize, then repair what legalization cost and legalize again
+puts "place: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -max_passes 20
 unset_case_analysis $test_ports
+puts "place: [spread_pin_rows] cells padded in the pin rows"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

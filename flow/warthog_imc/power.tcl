@@ -183,6 +183,9 @@ foreach net_name {VDD VSS} {
 }
 puts "power: $extended TopMetal1 strap ends carried to the rails beyond them"
 
+# Halve the strap pitch in the strip's north rows
+source $::env(TOP_FLOW_DIR)/strip_straps.tcl
+
 # Supply taps: five per rail on the northernmost TopMetal2 straps, evenly spaced along the north edge.
 set die [$block getDieArea]
 set die_width [microns [$die dx]]

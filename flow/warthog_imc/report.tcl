@@ -3,6 +3,7 @@
 source $::env(COMMON_FLOW_DIR)/open.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/clocks.tcl
+source $::env(TOP_FLOW_DIR)/ports.tcl
 
 # Load one corner alone, as sign-off does, so that no figure mixes corners
 set corner $::env(REPORT_CORNER)
@@ -32,6 +33,10 @@ foreach clock {clk_sample clk_fabric} {
     puts $line
     puts $summary $line
   }
+}
+foreach line [port_group_summary $corner] {
+  puts $line
+  puts $summary $line
 }
 close $summary
 

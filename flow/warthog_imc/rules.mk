@@ -50,19 +50,19 @@ $(TOP_BUILD)/stamps/synth: FORCE $(TOP_LANE_VIEWS)
 TOP_LANE_TIMING = $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS_DIR)/imc_lane_$(corner).lib)
 
 $(TOP_BUILD)/stamps/floorplan: FORCE
-	@$(STAMP) $@ $(addprefix $(TOP_FLOW_DIR)/,plan.tcl routing.tcl floorplan.tcl macros.tcl pins.tcl power.tcl) \
+	@$(STAMP) $@ $(addprefix $(TOP_FLOW_DIR)/,plan.tcl routing.tcl floorplan.tcl macros.tcl pins.tcl power.tcl strip_straps.tcl) \
 	  flow/common/open.tcl flow/common/make_tracks.tcl flow/common/scan.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/place: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl flow/common/scan.tcl flow/common/open.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/spread.tcl $(TOP_FLOW_DIR)/scan_chains.tcl flow/common/scan.tcl flow/common/open.tcl \
 	  $(TOP_LANE_NETLIST) $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/tree.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/clocks.tcl flow/common/timing.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/spread.tcl $(TOP_FLOW_DIR)/tree.tcl $(TOP_FLOW_DIR)/routing.tcl flow/common/clocks.tcl flow/common/timing.tcl \
 	  flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/groute: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/groute.tcl $(TOP_FLOW_DIR)/ports.tcl $(TOP_FLOW_DIR)/spread.tcl $(TOP_FLOW_DIR)/routing.tcl $(TOP_FLOW_DIR)/plan.tcl \
 	  flow/common/timing.tcl flow/common/area.tcl flow/common/open.tcl $(TOP_SDC_FILES) -- "$(GROUTE_SLACK_FLOOR)"
 
 $(TOP_BUILD)/stamps/route: FORCE
@@ -78,7 +78,7 @@ $(TOP_BUILD)/stamps/fix: FORCE
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/final: FORCE
-	@$(STAMP) $@ $(TOP_FLOW_DIR)/report.tcl flow/common/timing.tcl flow/common/clocks.tcl flow/common/open.tcl \
+	@$(STAMP) $@ $(TOP_FLOW_DIR)/report.tcl $(TOP_FLOW_DIR)/ports.tcl flow/common/timing.tcl flow/common/clocks.tcl flow/common/open.tcl \
 	  $(TOP_LANE_VIEWS_DIR)/imc_lane_typ.lib $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/gds: FORCE

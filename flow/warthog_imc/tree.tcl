@@ -207,3 +207,89 @@ proc spread_clock_tree {} {
   set_placement_padding -instances [get_cells [string map {[ \\[ ] \\]} $cells]] -left 2 -right 2
   return [llength $cells]
 }
+
+# Balancing delay cells that stand directly ahead of a leaf's driver, nearest first
+proc leaf_delay_chain {net nets} {
+  set chain {}
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set input [clock_input [$driver getInst] $nets]
+  while {$input ne ""} {
+    set upstream [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$upstream eq "" || ![string match clkdelay_* [[$upstream getInst] getName]]} {
+      break
+    }
+    lappend chain [$upstream getInst]
+    set input [clock_input [$upstream getInst] $nets]
+  }
+  return $chain
+}
+
+# Latest sink arrival of one leaf net, a hardened block with its inner delay
+proc leaf_arrival {net inner_delays} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_clock_sink $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set arrival [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[dict exists $inner_delays [[$inst getMaster] getName]]} {
+      set arrival [expr {$arrival + [dict get $inner_delays [[$inst getMaster] getName]]}]
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# Bring each leaf that arrives over the tolerance after the limit back towards it by giving its balancing delay
+# cells faster masters, one swap at a time, timed after each. A delay cell that legalization or routing moved
+# away from its neighbours drives a long wire, so its leaf can come out half a nanosecond later than planned.
+set ::faster_clock_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+proc trim_clock_leaves {root inner_delays limit tolerance} {
+  set nets [dict create]
+  foreach net [clock_branch_nets $root] {
+    dict set nets [$net getName] 1
+  }
+  set swaps 0
+  set trimmed 0
+  set left 0
+  foreach leaf [clock_leaf_arrivals $root $inner_delays] {
+    lassign $leaf net arrival
+    if {$arrival <= $limit + $tolerance} {
+      continue
+    }
+    set chain [leaf_delay_chain $net $nets]
+    for {set step 0} {$step < 8 && $arrival > $limit + $tolerance} {incr step} {
+      set best ""
+      set best_delay 0.0
+      foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::faster_clock_cell $master]} {
+          continue
+        }
+        set name [$inst getName]
+        set delay [expr {[get_property [sta::find_pin $name/X] arrival_max_rise] - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      $best swapMaster [[ord::get_db] findMaster [dict get $::faster_clock_cell [[$best getMaster] getName]]]
+      incr swaps
+      set arrival [leaf_arrival $net $inner_delays]
+    }
+    if {$arrival > $limit + $tolerance} {
+      incr left
+    } else {
+      incr trimmed
+    }
+  }
+  puts [format "clocks: %d leaves of %s trimmed towards %.3f ns by %d faster delay cells, %d still late" $trimmed \
+    [$root getName] $limit $swaps $left]
+  return $swaps
+}
