@@ -64,33 +64,40 @@ puts "eco: [isolate_clock_sinks $sample_root sg13g2_buf_8] sample leaf buffers f
 puts "eco: [isolate_clock_sinks $fabric_root sg13g2_buf_8] fabric leaf buffers for sinks on inner nets"
 puts "eco: [upsize_slow_clock_leaves [list $sample_root $fabric_root] 0.19] clock drivers resized"
 
-# Keep every sample leaf between 0.30 ns before the latest partition sink and that sink, so that the spread stays
-# well within the 0.6 ns of the sample domain. The partitions' sinks are the anchor because the ECO moves none of
-# them: anchored on the latest sink of all, the second pass chased the first pass's own late leaves (462 more cells
-# and 0.09 ns of setup lost in run T6). A partition counts with its shortest inner path where a leaf may be early,
-# and with its longest where one may be late.
-set lane_early [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 0]]
-set lane_late [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 1]]
+# Balance the partitions' clock pins among themselves first, towards the latest. A first pass
+# plans chains with the delays that such cells show on routed wires in the strip; the second resizes the routed
+# chains, timed on their wires, and adds cells only to a pin still far off.
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 foreach inst [$block getInsts] {
   if {[regexp {^clkdelay_([0-9]+)$} [$inst getName] -> number] && $number > $::clock_delay_cells} {
     set ::clock_delay_cells $number
   }
 }
-set anchor ""
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  set arrival [expr {[get_property [sta::find_pin $lane/clk_sample] arrival_max_rise] + [dict get $lane_late imc_lane]}]
-  if {$anchor eq "" || $arrival > $anchor} {
-    set anchor $arrival
-  }
+set routed_stages {{sg13g2_dlygate4sd3_1 0.80} {sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_2 0.20}}
+if {$input eq "6_route"} {
+  puts "eco: [balance_partition_pins $lanes $routed_stages 0.05] delay cells for the partitions' clock pins"
+} else {
+  tune_partition_pins $lanes 0.04
+  puts "eco: [balance_partition_pins $lanes $routed_stages 0.15] delay cells for the partitions' clock pins"
 }
+
+# Keep every register and SRAM leaf between 0.30 ns before the latest partition sink and that sink, so that the
+# spread stays well within the 0.6 ns of the sample domain. The anchor is the latest partition pin with its longest
+# inner path, since the partitions are balanced onto that pin. A partition's own leaf is left out here (its inner
+# delay is taken as far out of the window).
+set lane_late [dict create imc_lane [lindex [dict get $inner_ranges imc_lane] 1]]
+set anchor [expr {[tcl::mathfunc::max {*}[dict values [partition_pin_arrivals $lanes]]] + [dict get $lane_late imc_lane]}]
 puts [format "eco: latest partition sink %.3f ns at slow, leaves kept from %.3f ns to it" $anchor [expr {$anchor - 0.30}]]
 
 # Trim late leaves and delay early ones in rounds, timed again after each, since a delay cell ahead of a long
-# wire sharpens the slew into the leaf's driver and the leaf then comes out earlier than the cell's own delay says
+# wire sharpens the slew into the leaf's driver and the leaf then comes out earlier than the cell's own delay says.
+# An early leaf is judged by its earliest sink and delayed only as far as its latest sink stays under the anchor.
 set delay_stages {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.22} {sg13g2_buf_2 0.13}}
+set lane_never_late [dict create imc_lane -100.0]
+set lane_never_early [dict create imc_lane 100.0]
 for {set round 0} {$round < 3} {incr round} {
-  trim_clock_leaves $sample_root $lane_late $anchor 0.02
-  balance_clock_leaves $sample_root $lane_early $delay_stages [expr {$anchor - 0.30}] 0.05
+  trim_late_leaves $sample_root $lane_never_late $anchor 0.02
+  balance_early_leaves $sample_root $lane_never_early $delay_stages [expr {$anchor - 0.30}] $anchor 0.05
 }
 report_sample_spread "balanced, new nets without wires"
 
@@ -173,6 +180,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $::rejoined_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

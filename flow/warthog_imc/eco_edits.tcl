@@ -214,3 +214,314 @@ proc repair_leaving_out {command} {
   }
   return [llength $held]
 }
+
+# Late arrival of the rising edge at each partition's clock pin
+proc partition_pin_arrivals {lanes} {
+  set arrivals [dict create]
+  foreach lane $lanes {
+    dict set arrivals $lane [get_property [sta::find_pin $lane/clk_sample] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Delay each partition's clock pin that arrives over the tolerance before the latest one by a chain of delay cells
+# ahead of its leaf driver, towards the latest and at most 0.1 ns beyond it, so that every early pin gets a chain
+# that the second pass can resize. The partitions are balanced among themselves
+# apart from the registers' leaves: judged with their shortest inner path against a window on the latest sink,
+# each early partition was taken 0.05 ns beyond the latest one, and the window then moved with it (run T16).
+proc balance_partition_pins {lanes stages tolerance} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [clock_branch_nets [$block findNet clk_sample]] {
+    dict set nets [$net getName] 1
+  }
+  set arrivals [partition_pin_arrivals $lanes]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  dict for {lane arrival} $arrivals {
+    set deficit [expr {$latest - $arrival}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    set chain {}
+    foreach stage $stages {
+      lassign $stage cell delay
+      while {$deficit - $delay > -min(0.5 * $delay, 0.1)} {
+        lappend chain $cell
+        set deficit [expr {$deficit - $delay}]
+      }
+    }
+    set leaf [[[$block findInst $lane] findITerm clk_sample] getNet]
+    set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set input [clock_input [$driver getInst] $nets]
+    lassign [[$driver getInst] getLocation] x y
+    set upstream [$input getNet]
+    foreach cell $chain {
+      set name "clkdelay_[incr ::clock_delay_cells]"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set stage_net [odb::dbNet_create $block ${name}_net]
+      $stage_net setSigType CLOCK
+      [$inst findITerm A] connect $upstream
+      [$inst findITerm X] connect $stage_net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set upstream $stage_net
+      incr added
+    }
+    $input connect $upstream
+    puts [format "eco: %s clock pin %.3f ns, %.3f ns before the latest: %d delay cells" $lane $arrival \
+      [expr {$latest - $arrival}] [llength $chain]]
+  }
+  return $added
+}
+
+# Tune the partitions' clock pins onto the latest one by resizing the delay cells ahead of their leaf drivers, timed
+# after each swap on the routed wires: a weaker cell on the earliest pin, or a stronger one on the latest where it
+# stands alone beyond the tolerance. New cells time without wires here, so only resizing is judged this way.
+set ::slower_clock_cell {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc tune_partition_pins {lanes tolerance} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [clock_branch_nets [$block findNet clk_sample]] {
+    dict set nets [$net getName] 1
+  }
+  set swaps 0
+  for {set step 0} {$step < 40} {incr step} {
+    set arrivals [partition_pin_arrivals $lanes]
+    set order [lsort -real -stride 2 -index 1 [dict get $arrivals]]
+    lassign [lrange $order 0 1] earliest first
+    set latest [lindex $order end-1]
+    set last [lindex $order end]
+    set second [lindex $order end-2]
+    if {$last - $first <= $tolerance} {
+      break
+    }
+    # Speed up a latest pin that stands alone, otherwise slow down the earliest
+    if {$last - $second > $tolerance} {
+      set lane $latest
+      set map $::faster_clock_cell
+      set goal [expr {$second + $tolerance / 2}]
+    } else {
+      set lane $earliest
+      set map $::slower_clock_cell
+      set goal [expr {$last - $tolerance / 2}]
+    }
+    set leaf [[[$block findInst $lane] findITerm clk_sample] getNet]
+    set chain [leaf_delay_chain $leaf $nets]
+    set options [lmap inst $chain {expr {[dict exists $map [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[llength $options] == 0} {
+      puts "eco: $lane has no delay cell left to resize"
+      break
+    }
+    # Take the swap whose result lands nearest the goal
+    set before [dict get $arrivals $lane]
+    set best ""
+    foreach inst $options {
+      set old [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $map [$old getName]]]
+      set after [get_property [sta::find_pin $lane/clk_sample] arrival_max_rise]
+      $inst swapMaster $old
+      set miss [expr {abs($after - $goal)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $inst $miss $after]
+      }
+    }
+    lassign $best inst miss after
+    if {abs($before - $goal) <= $miss} {
+      puts "eco: no resize brings $lane nearer [format %.3f $goal] ns"
+      break
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $map $old]]
+    incr swaps
+    puts [format "eco: %s clock pin %.3f to %.3f ns, %s from %s to %s" $lane $before $after [$inst getName] $old \
+      [dict get $map $old]]
+  }
+  set arrivals [partition_pin_arrivals $lanes]
+  puts [format "eco: partition clock pins from %.3f to %.3f ns after %d resized cells" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $swaps]
+  return $swaps
+}
+
+# Delay cells that drive one leaf alone, found upwards from its driver through buffers and delay cells whose
+# output feeds nothing else but antenna diodes
+proc leaf_own_delay_cells {net} {
+  set cells {}
+  set inst [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  while {$inst ne ""} {
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$input eq ""} {
+      break
+    }
+    set upstream_net [$input getNet]
+    set upstream [lindex [lmap iterm [$upstream_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$upstream eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$upstream getMaster] getName]]} {
+      break
+    }
+    set loads 0
+    foreach iterm [$upstream_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    if {[string match clkdelay_* [$upstream getName]]} {
+      lappend cells $upstream
+    }
+    set inst $upstream
+  }
+  return $cells
+}
+
+# Take a delay cell out of its chain: its loads join its input net, which is routed again
+set ::rejoined_nets [dict create]
+proc remove_delay_cell {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  dict set ::rejoined_nets [$in_net getName] $in_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Bring each leaf that arrives over the tolerance after the limit back towards it: first faster masters for the
+# delay cells that drive it alone, one swap at a time and timed after each, then, where every such cell is as
+# fast as it gets, the cell whose removal lands nearest the limit. A cell that the tree stage placed for the
+# estimate's arrival can end a leaf 0.3 ns late once the leaf's long wires are routed (run T17).
+proc trim_late_leaves {root inner_delays limit tolerance} {
+  set swaps 0
+  set removed 0
+  set left 0
+  foreach leaf [clock_leaf_arrivals $root $inner_delays] {
+    lassign $leaf net arrival
+    if {$arrival <= $limit + $tolerance} {
+      continue
+    }
+    for {set step 0} {$step < 12 && $arrival > $limit + $tolerance} {incr step} {
+      set chain [leaf_own_delay_cells $net]
+      set best ""
+      set best_delay 0.0
+      foreach inst $chain {
+        if {![dict exists $::faster_clock_cell [[$inst getMaster] getName]]} {
+          continue
+        }
+        set name [$inst getName]
+        set delay [expr {[get_property [sta::find_pin $name/X] arrival_max_rise] - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      if {$best ne ""} {
+        $best swapMaster [[ord::get_db] findMaster [dict get $::faster_clock_cell [[$best getMaster] getName]]]
+        incr swaps
+        set arrival [leaf_arrival $net $inner_delays]
+        continue
+      }
+      if {[llength $chain] == 0} {
+        break
+      }
+      # Every own cell is as fast as it gets: remove the one whose delay lies nearest the excess
+      set excess [expr {$arrival - $limit}]
+      set best ""
+      foreach inst $chain {
+        set name [$inst getName]
+        set delay [expr {[get_property [sta::find_pin $name/X] arrival_max_rise] - [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+        if {$best eq "" || abs($delay - $excess) < abs([lindex $best 1] - $excess)} {
+          set best [list $inst $delay]
+        }
+      }
+      if {[lindex $best 1] > $excess + 0.1} {
+        break
+      }
+      remove_delay_cell [lindex $best 0]
+      incr removed
+      set arrival [leaf_arrival $net $inner_delays]
+    }
+    if {$arrival > $limit + $tolerance} {
+      incr left
+    }
+  }
+  puts [format "clocks: late leaves of %s trimmed towards %.3f ns by %d faster and %d removed delay cells, %d still late" \
+    [$root getName] $limit $swaps $removed $left]
+  return [expr {$swaps + $removed}]
+}
+
+# Delay each leaf whose earliest sink arrives over the tolerance before the target by a chain of delay cells ahead
+# of its driver, as far as its latest sink stays under the ceiling. A leaf along the strip spreads its sinks by
+# 0.1 ns, and judged by its latest sink it left its earliest 0.1 ns under the window (run T17).
+proc balance_early_leaves {root inner_delays stages target ceiling tolerance} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [clock_branch_nets $root] {
+    dict set nets [$net getName] 1
+  }
+  set added 0
+  set delayed 0
+  set leaves 0
+  foreach net [clock_branch_nets $root] {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_clock_sink $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set arrival [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      if {[dict exists $inner_delays [[$inst getMaster] getName]]} {
+        set arrival [expr {$arrival + [dict get $inner_delays [[$inst getMaster] getName]]}]
+      }
+      lappend arrivals $arrival
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    incr leaves
+    set deficit [expr {min($target - [tcl::mathfunc::min {*}$arrivals], $ceiling - [tcl::mathfunc::max {*}$arrivals])}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set input [clock_input [$driver getInst] $nets]
+    if {$input eq ""} {
+      error "eco: no clock input on the driver of [$net getName]"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set chain {}
+    foreach stage $stages {
+      lassign $stage cell delay
+      while {$deficit - $delay > -$tolerance} {
+        lappend chain $cell
+        set deficit [expr {$deficit - $delay}]
+      }
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set upstream [$input getNet]
+    foreach cell $chain {
+      set name "clkdelay_[incr ::clock_delay_cells]"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set stage_net [odb::dbNet_create $block ${name}_net]
+      $stage_net setSigType CLOCK
+      [$inst findITerm A] connect $upstream
+      [$inst findITerm X] connect $stage_net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set upstream $stage_net
+      incr added
+    }
+    $input connect $upstream
+    incr delayed
+  }
+  puts [format "clocks: %d of %d leaves of %s delayed towards %.3f ns by %d cells, none beyond %.3f ns" $delayed $leaves \
+    [$root getName] $target $added $ceiling]
+  return $added
+}

@@ -5,8 +5,9 @@
 #   no diffusion, into a top gate. Its diodes land where the placement has room, and the router joins them only
 #   through a higher metal than the long wire's. A buffer at the partition's pin drives the long wire from its
 #   own diffusion and leaves the partition's pin a short wire.
-# - Setup: on each path into clk_sample with less than 0.15 ns of slack at slow (setup_margin), a driver whose output
-#   slew exceeds 0.45 ns (slew_limit) drives a long wire; a buffer beside it takes its loads.
+# - Setup and recovery: on each path into clk_sample with less than 0.15 ns of slack at slow (setup_margin), a driver
+#   whose output slew exceeds 0.45 ns (slew_limit) drives a long wire; a buffer beside it takes its loads. The reset
+#   synchronizer's leaf, balanced later, left a reset path through buf_1 fanout buffers 0.03 ns short (run T17).
 # - Clock: a balancing delay cell whose output slew exceeds 0.5 ns at slow (clock_slew_limit) drives a long wire;
 #   a buffer beside it takes its loads.
 # - SRAM outputs that drive more than 38.4 fF, 60% of the macro's 64 fF limit: a buffer beside the pin.
@@ -16,6 +17,8 @@
 source $::env(COMMON_FLOW_DIR)/open.tcl
 source $::env(COMMON_FLOW_DIR)/timing.tcl
 source $::env(COMMON_FLOW_DIR)/area.tcl
+source $::env(TOP_FLOW_DIR)/tree.tcl
+source $::env(TOP_FLOW_DIR)/eco_edits.tcl
 
 set input $::env(FIX_INPUT)
 set output $::env(FIX_OUTPUT)
@@ -164,9 +167,6 @@ puts "fix: $sram_diodes SRAM pin diodes"
 set slow_nets [dict create]
 foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk_sample] -corner slow \
     -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
-  if {[$path_end check_role] eq "recovery"} {
-    continue
-  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set pin_name [get_full_name $pin]
@@ -237,6 +237,11 @@ foreach net [lsort -unique $clock_nets] {
   puts [format "fix: clock cell %s drives %s at %.3f ns: buffer %s beside it" [$inst getName] [$net getName] $slew [$buffer getName]]
 }
 puts "fix: $clock_buffers clock stages buffered"
+
+# Clock sinks: a larger driver, or a buffer beside the sinks, for each clock net whose sinks see more than 0.19 ns
+# of slew at slow, as in the ECO. The ECO's own antenna diodes and detours raised one leaf's to 0.213 ns after its
+# check (run T16).
+puts "fix: [upsize_slow_clock_leaves [list [$block findNet clk_sample] [$block findNet clk_fabric]] 0.19] clock drivers resized"
 
 # SRAM outputs: a buffer 5 um outside the macro's nearest edge takes the loads of a pin over 38.4 fF, 60% of the
 # macro's 64 fF limit, since sign-off's extraction with the diodes gave one such pin 70 fF where this one gives less
@@ -317,6 +322,65 @@ foreach cell [get_cells -quiet hold*] {
   incr hold_removed
 }
 puts "fix: $hold_removed hold cells taken out"
+
+# Setup misses left after the rules above: a slower master for a balancing delay cell that clocks the capturing
+# register's leaf alone, where the leaf's latest sink stays under the latest partition sink and hold at fast keeps
+# 0.05 ns on every register of the leaf. The ECO's sizing left two paths into u_avg_store.target_shifted 0.03 ns
+# short from a launch leaf that balancing had delayed (run T17).
+set lane_view [lsearch -inline $::env(SLOW_LIB_FILES) *imc_lane_slow.lib]
+set lane_latest [expr {[tcl::mathfunc::max {*}[lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  get_property [sta::find_pin $lane/clk_sample] arrival_max_rise}]] + [liberty_clock_tree_path $lane_view max]}]
+set skew_swaps 0
+set_case_analysis 0 $test_ports
+# Take the endpoints' names first, since a swap leaves the found paths stale
+set short_endpoints [lmap path_end [find_timing_paths -path_delay max -to [get_clocks clk_sample] -corner slow \
+    -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02 -sort_by_slack] {
+  get_full_name [get_property $path_end endpoint]}]
+foreach endpoint_name $short_endpoints {
+  set endpoint [sta::sta_to_db_pin [sta::find_pin $endpoint_name]]
+  if {$endpoint eq "NULL" || $endpoint eq ""} {
+    continue
+  }
+  set clock_pin [[$endpoint getInst] findITerm CLK]
+  if {$clock_pin eq "NULL" || [set leaf [$clock_pin getNet]] eq "NULL"} {
+    continue
+  }
+  set registers [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] && [is_clock_sink $iterm] ? [$iterm getInst] : [continue]}}]
+  set endpoint_pin [sta::find_pin "[[$endpoint getInst] getName]/[[$endpoint getMTerm] getName]"]
+  set slack [get_property $endpoint_pin slack_max]
+  foreach step {1 2 3} {
+    if {$slack >= 0.02} {
+      break
+    }
+    set swapped ""
+    foreach inst [leaf_own_delay_cells $leaf] {
+      set old [$inst getMaster]
+      if {![dict exists $::slower_clock_cell [$old getName]]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::slower_clock_cell [$old getName]]]
+      set late [tcl::mathfunc::max {*}[lmap register $registers {get_property [sta::find_pin [$register getName]/CLK] arrival_max_rise}]]
+      set hold [tcl::mathfunc::min {*}[lmap register $registers {
+        set data [sta::find_pin [$register getName]/D]
+        expr {$data eq "" ? 1.0 : [get_property $data slack_min]}}]]
+      set new_slack [get_property $endpoint_pin slack_max]
+      if {$late <= $lane_latest && $hold >= 0.05 && $new_slack > $slack} {
+        set swapped $inst
+        puts [format "fix: %s from %s to %s for %s: setup %.3f to %.3f ns, hold on the leaf %.3f ns at fast" [$inst getName] \
+          [$old getName] [[$inst getMaster] getName] [[$endpoint getInst] getName] $slack $new_slack $hold]
+        incr skew_swaps
+        set slack $new_slack
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {$swapped eq ""} {
+      break
+    }
+  }
+}
+unset_case_analysis $test_ports
+puts "fix: $skew_swaps balancing cells made slower for setup"
 
 # Legalize with every unchanged cell locked, so that only the new cells move
 set locked {}

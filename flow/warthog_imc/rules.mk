@@ -74,7 +74,7 @@ $(TOP_BUILD)/stamps/eco: FORCE
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/fix: FORCE
-	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/sram_pin_diodes.txt $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
+	@$(STAMP) $@ $(TOP_LANE_TIMING) $(TOP_FLOW_DIR)/fix.tcl $(TOP_FLOW_DIR)/tree.tcl $(TOP_FLOW_DIR)/eco_edits.tcl $(TOP_FLOW_DIR)/sram_pin_diodes.txt $(TOP_FLOW_DIR)/routing.tcl flow/common/timing.tcl flow/common/area.tcl \
 	  flow/common/open.tcl $(TOP_SDC_FILES)
 
 $(TOP_BUILD)/stamps/final: FORCE
