@@ -49,6 +49,9 @@ T14a  2144e0f  top       groute     ..        ..        ..         0         .. 
 T14   2144e0f  top       groute     -0.489    -5.852    ..         0         ..   ..          pin rows padded, no straps, 6 threads: estimate 0.01 mV under the threshold; not routed
 T15a  2144e0f  top       ECO        ..        ..        ..         ..        ..   ..          padded rows and VDD strip straps: ECO stopped on RSZ-3009, then RSZ-0074
 T15   feccb7f  top       fix        +0.059    0         +0.045     0         0    646,195     strip hot spots cleared on both maps; skew 0.681 ns over 0.6; not adopted
+T16   53a10dd  top       fix        +0.106    0         +0.032     0         ..   645,500     tree legalized before balancing, both ECO passes balance; partitions' pins 0.17 ns apart, skew 0.651 ns; not adopted
+T17a  d72e602  top       fix        -0.027    -0.038    +0.028     0         ..   ..          partitions' pins balanced apart, within 0.04 ns; skew 0.627 ns; two setup paths 0.03 ns short
+T17   d72e602  top       fix        +0.130    0         +0.033     0         0    641,556     strip hot spots cleared, skew 0.479 ns slow and 0.351 ns fast; adopted for release 1.2
 V1    b3b8d6c  both      verdict    ..        ..        ..         ..        ..   ..          make signoff on R1's build: OPEN (ir_hotspots top_aspect)
 R2    f6962a9  both      release    +0.046    0         +0.052     0         0    632,509     make signoff OPEN (ir_hotspots top_aspect) in 118 min; L8, T12 byte for byte; 1.1
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================

@@ -22,16 +22,16 @@ warthog_imc,bench_latency_cycles,6
 warthog_imc,bench_samples_per_cycle,4
 warthog_imc,bench_sustained_from_ns,3588.8
 warthog_imc,bench_sustained_to_ns,18626.2
-warthog_imc,cell_area_um2,632509
+warthog_imc,cell_area_um2,641556
 warthog_imc,core_area_um2,7.93664e+06
 warthog_imc,die_area_um2,8.08294e+06
 warthog_imc,excepted_endpoints,374
 warthog_imc,exceptions,15
-warthog_imc,hold_slack_ns,0.051528
+warthog_imc,hold_slack_ns,0.032548
 warthog_imc,max_delays_ns,7.5
 warthog_imc,period_ns,7.5
-warthog_imc,power_mw,246.813
-warthog_imc,setup_slack_ns,0.046439
+warthog_imc,power_mw,247.842
+warthog_imc,setup_slack_ns,0.129955
 warthog_imc,synth_cells,26041
 warthog_imc,timed_endpoints,33022
-warthog_imc,wire_length_um,4.06232e+06
+warthog_imc,wire_length_um,4.08107e+06
