@@ -267,7 +267,7 @@ specification, and fixed as below.
        to the IR estimate at global route of each attempt, before detailed
        routing.
      - IR estimate at global route, runs T16 onward
-     - not run yet
+     - T16 passed with 0.28 mV (VDD) and 0.44 mV (VSS), and ``scripts/ir_estimate.sh`` fails under 0.25 mV; T17, routed from it, has no hot spot
    * - R21
      - A skew aim of 0.55 ns moves the port registers' place in the sample
        tree, and with it their slack against the port budgets.
@@ -277,7 +277,7 @@ specification, and fixed as below.
        every port group (``adc_``, ``dec_``, ``tune_``, ``ahb_``) beside the
        skew.
      - port-group setup and skew in each attempt's record, runs T16 onward
-     - not run yet
+     - T17: ``adc_`` +0.342 ns, ``dec_`` +1.065 ns, ``tune_`` +1.064 ns, ``ahb_`` +0.916 and +3.500 ns at a skew of 0.479 ns
    * - R22
      - An outline trial that is not a whole number of rows is snapped by the
        floorplan and can end over the goal. A strip of 444 um is 117.46 rows

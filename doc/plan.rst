@@ -641,34 +641,39 @@ gathered at the far end of that row's rail. The top's grid script now carries
 each strap end over the rails of its net up to 12 um beyond it, and the clock
 tree's cells are placed with two sites of padding on either side (run T11).
 
-The strip's rows under the partitions' pin edges stay hot on the top's VDD
-map (T12). They draw 17.6 of the strip's 31.4 mW, mostly in the buffers that
+The strip's rows under the partitions' pin edges were hot on the top's VDD
+map in T12. They draw 17.6 of the strip's 31.4 mW, mostly in the buffers that
 drive the spine and the partitions' inputs, which the repair puts next to the
-partitions' pins, so the third to ninth rows under a pin edge are 90 to 100%
-full where the pins gather, and the rails and via stacks of those rows drop
-about 1 mV more than the strip's other rows. Three attempts were made. VDD
-TopMetal1 straps halfway between the strip's straps within 30 um of the
-partitions halve the stack pitch there (run T13). Their stacks block Metal2
-to Metal5, and along the whole strip global route stopped on congestion where
-the spine converges on the column, so they were kept out from the middle of
-lane 1 to the middle of lane 2. They left one tile hot, because the buffers
-gathered at other stacks. Padding every buffer, inverter, delay cell and
-clock cell within 36 um of the partitions' south edges by half its width on
-either side spreads the rows' current over about twice as many rails (run
-T14), but left 0.01 mV to the threshold by estimate. Both together (run T15)
-cleared every spot on the top's map and the flat map, with 0.21 mV to spare
-on VDD, and met setup and hold, but the sample tree's spread across the
-hierarchy rose to 0.681 ns, over the 0.6 ns that the sample domain allows. So
-none is adopted, the top is built as in T12, and the spots are listed as
-``ir_hotspots`` in ``signoff/pending``. Balancing the capture registers' leaf
-in the routed ECO is the step that T15 still needs.
+partitions' pins, so the third to ninth rows under a pin edge were 90 to 100%
+full where the pins gather, and the rails and via stacks of those rows dropped
+about 1 mV more than the strip's other rows. Two measures clear them. Every
+buffer, inverter, delay cell and clock cell within 36 um of the partitions'
+south edges is padded by half its width on either side at each legalization
+up to global route, which spreads the rows' current over about twice as many
+rails (run T14). VDD TopMetal1 straps stand halfway between the strip's
+straps within 30 um of the partitions and halve the stack pitch there (run
+T13). Their stacks block Metal2 to Metal5, and along the whole strip global
+route stopped on congestion where the spine converges on the column, so they
+are kept out from the middle of lane 1 to the middle of lane 2. Either alone
+left the rows at the threshold; together they clear every spot (run T15).
+
+The padding delays the sample tree by about 0.25 ns and moves its cells after
+they are placed, so the tree is legalized with the padding before it is
+balanced, and the routed ECO balances the leaves again in both passes (runs
+T16 and T17). The four partitions' clock pins are brought within 0.04 ns of
+each other first, since their 3,001 sinks each fix most of the spread. Every
+register and SRAM leaf is then kept between 0.30 ns before the latest
+partition sink and that sink: an early leaf is judged by its earliest sink, a
+late one is trimmed through the delay cells that drive it alone. The sample
+skew across the hierarchy is then 0.479 ns at slow and 0.351 ns at fast, and
+the top's VDD map keeps 0.16 mV to its threshold (T17).
 
 Each such change is judged before detailed routing with ``scripts/ir_estimate.sh``
 on the global-route database: the rows filled as routing fills them, each
 cell at the power of the same instance in the last signed-off top, or the
 mean of its name pattern or cell, and the rule applied with the flat share
 and with the top grid's own share. An attempt is routed only with at least
-0.25 mV to spare on both rails. On T12 the estimate found the sign-off map's
+0.25 mV to spare on both rails, and the script fails under that margin. On T12 the estimate found the sign-off map's
 spots at the same places, and the routed ECO moved the flat worst by 0.11 mV.
 
 The power-virus workload is the testbench run ``workload``: full-scale,
