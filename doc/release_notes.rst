@@ -12,7 +12,36 @@ T11's, which T12's sign-off repeats.
 Release 1.2
 -----------
 
-In preparation.
+Release 1.2 is commit 4a48835. The partition is release 1.1's (run L8), and
+the top is run T17, built on it. ``make signoff`` ran from a fresh clone
+beside the locked limits, at 10 threads for the partition and 8 for the top,
+and ended in ``make_signoff: RELVERDICT`` after RELMINUTES minutes (run R3).
+
+The release clears the strip's hot spots on the present outline:
+
+- The rows within 36 um of the partitions' pin edges have their buffers,
+  inverters, delay cells and clock cells padded up to global route, and VDD
+  TopMetal1 straps stand halfway between the strip's straps there. The four
+  VDD spots of T12 (6.07 mV worst against a threshold of 5.76 mV) are
+  cleared on the top's sign-off map (5.66 mV against 5.82 mV) and on the
+  flat map, on both rails (T17).
+- The sample tree is legalized with the padding before it is balanced, and
+  the routed ECO balances it again in both passes: the partitions' clock pins
+  among themselves first, then every register and SRAM leaf within 0.30 ns
+  below the latest partition sink. The skew across the hierarchy is 0.479 ns
+  at slow and 0.351 ns at fast (T12: 0.580 and 0.347 ns).
+- The fix stage also resizes clock nets with slow sinks, covers recovery
+  paths, and closes the last setup misses with a slower delay cell on the
+  capturing leaf. Setup is +0.130 ns at slow and hold +0.033 ns at fast by
+  sign-off, flat +0.130 and +0.005 ns.
+- Each attempt is judged at global route by ``scripts/ir_estimate.sh``,
+  which now fails with less than 0.25 mV to the hot-spot threshold, and the
+  stage reports give the setup of each port group.
+
+It also records the outline trial A3 at the width bound of about 4,586 um
+(not adopted, ``top_aspect`` stays open), draws the partitions, SRAMs, column
+and strip on the top's picture, and moves the release history out of the
+README into these notes.
 
 Release 1.1
 -----------

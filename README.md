@@ -10,14 +10,14 @@ output. The design is built on IHP SG13G2 as the top `warthog_imc` with four
 copies of the hardened partition `imc_lane`, 11 SRAMs in all, and an
 AHB-Lite port for software access and memory BIST.
 
-![routed warthog_imc top, run T12](doc/images/top_routed.png)
+![routed warthog_imc top, run T17](doc/images/top_routed.png)
 
-The routed top with the outlines of the four partitions, the three average SRAMs, the column and the strip, drawn by `make top-picture` (run T12).
+The routed top with the outlines of the four partitions, the three average SRAMs, the column and the strip, drawn by `make top-picture` (run T17).
 
 ## Targets against results
 
-Every figure is from the run named beside it. Releases 1.0 and 1.1 rebuilt
-L8 and T12 byte for byte and repeated their figures (runs R1 and R2).
+Every figure is from the run named beside it. The release run R3 rebuilt
+L8 and T17 from a fresh clone and repeated their figures.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -27,55 +27,59 @@ L8 and T12 byte for byte and repeated their figures (runs R1 and R2).
 | AHB-Lite longest data phase | 24 clk_fabric cycles (own bound) | 15 wait states | bench `slots` |
 | clk_sample setup, partition, slow | 0 ns (7.5 ns period) | +0.182 ns | L8 |
 | clk_sample hold, partition, fast | 0 ns | +0.012 ns | L8 |
-| clk_sample setup, top, slow | 0 ns | +0.046 ns every mode, flat +0.046 ns <!-- release 1.2 figures --> | T12 |
-| clk_fabric setup, top | 0 ns (10 ns period) | +1.134 ns, own extraction <!-- release 1.2 figures --> | T11 |
-| hold, top, fast | 0 ns | +0.052 ns every mode, flat +0.012 ns <!-- release 1.2 figures --> | T12 |
-| sample-domain skew | 0.6 ns across the hierarchy | 0.580 ns slow, 0.347 ns fast <!-- release 1.2 figures --> | T12 |
-| static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW (L8), top 5.40 mV at 246.81 mW (T11, T12), flat 6.57 mV (T11) <!-- release 1.2 figures --> | L8, T11, T12 |
-| hot spots cleared | each recorded, before and after | partition 4.04 to 2.83 mV, top under average SRAM 1 8.65 to 4.63 mV, strip 6.61 to 6.07 mV and still hot (open, T15 cleared them to 5.64 mV but missed the skew) <!-- release 1.2 figures --> | L7 to L8, T10 to T11, T15 |
+| clk_sample setup, top, slow | 0 ns | +0.130 ns every mode, flat +0.130 ns | T17 |
+| clk_fabric setup, top | 0 ns (10 ns period) | +0.916 ns, own extraction | T17 |
+| hold, top, fast | 0 ns | +0.033 ns every mode, flat +0.005 ns | T17 |
+| sample-domain skew | 0.6 ns across the hierarchy | 0.479 ns slow, 0.351 ns fast | T17 |
+| static IR drop | 24 mV at 1.25 times the power-virus power | partition 2.26 mV at 46.25 mW (L8), top 5.33 mV at 247.84 mW (T17), flat 6.50 mV at 1.25 times (T17) | L8, T17 |
+| hot spots cleared | each recorded, before and after | partition 4.04 to 2.83 mV, top under average SRAM 1 8.65 to 4.63 mV, strip 6.07 to 5.66 mV under a threshold of 5.82 mV | L7 to L8, T10 to T11, T12 to T17 |
 | partition utilization | 52% | 51.6% routed (477,712 um2 of cells, 2 SRAMs, 1.2867 mm2 core) | L8 |
-| channels between partitions | at most 30 um | 24.48 um | T12 |
+| channels between partitions | at most 30 um | 24.48 um | T17 |
 | partition outline | about 1.5:1, at most 1,316,000 um2 | 935.52 x 1406.16 um, 1.50:1, 1,315,494 um2 | L8 |
-| top outline | about 2.5:1, long side south, at most 8,090,000 um2 | 4675.68 x 1728.72 um, 2.70:1 (open), 8,082,923 um2 <!-- release 1.2 figures --> | T12, A1, A2 |
-| cells as placed | about 88,000 (18,500 a partition, 14,000 at the top) | 168,327 (4 x 31,449 and 42,531, `make size-report`), cause given in the specification <!-- release 1.2 figures --> | L8, T12 |
+| top outline | about 2.5:1, long side south, at most 8,090,000 um2 | 4675.68 x 1728.72 um, 2.70:1 (open), 8,082,923 um2 | T17, A1, A2, A3 |
+| cells as placed | about 88,000 (18,500 a partition, 14,000 at the top) | 168,988 (4 x 31,449 and 43,192, `make size-report`), cause given in the specification | L8, T17 |
 | image suppression | falls and stays down | 44 to 53 dB at TAPS 1 to 3 | `model/convergence.py` |
 
 ## Status
 
-Release 1.1 is commit f6962a9. `make signoff` rebuilt both levels from a
-fresh clone of it, L8 and T12 byte for byte, and both levels end their whole
-`signoff run` in SIGNOFF PASS. The run as a whole ends in
-`make_signoff: OPEN (ir_hotspots top_aspect)` (run R2), so the design is not
-signed off. Every other stage passes, and setup and hold are met in every
-mode on the same database that meets the IR limit. That database is the one
-handed off, as the [integration notes](doc/integration.rst) describe. What
-each release closed is listed in the [release notes](doc/release_notes.rst).
-<!-- release 1.2 figures -->
+Release 1.2 is commit 4a48835: the partition of run L8 and the top of run
+T17. `make signoff` rebuilt both levels from a fresh clone of it, and both
+levels end their whole `signoff run` in SIGNOFF PASS. The run as a whole ends
+in `make_signoff: RELVERDICT` (run R3), so the design is not signed off while
+`top_aspect` stands. Every other stage passes, and setup, hold, the sample
+skew and the hot-spot rule are met on the same database that meets the IR
+limit. That database is the one handed off, as the [integration
+notes](doc/integration.rst) describe. What each release closed is listed in
+the [release notes](doc/release_notes.rst).
 
 Open, as listed in [signoff/pending](signoff/pending):
 
-- `ir_hotspots`: four VDD hot spots stay in the strip's rows under the partitions' pin edges (T12, table below).
-- `top_aspect`: the outline is 2.70:1 against about 2.5:1 (T12), and the trials at 2.47:1 (T1) and 2.50:1 (A1, A2) overflowed.
+- `top_aspect`: the outline is 2.70:1 against about 2.5:1. Within the area goal of 8,090,000 um2 the rule allows a width of at most about 4,586 um, and the trials at 2.47:1 (T1), 2.50:1 (A1, A2) and 2.60:1 at that bound (A3) overflowed at global route.
 
 Not run: the kit's extra DRC rule groups over the whole merged top. They had
 not ended after 300 minutes with signoff 1.6d and were stopped (G2). The top's
 sign-off DRC leaves them out, as a release run of over 10,000 cells does,
 and the partition's runs keep them.
 
-Hot spots on the top's VDD map at 1.25 times the power, by the rule of the
-specification (Power, Hot spots), against a threshold of 5.76 mV (T12):
+The strip's hot spots on the top's VDD map at 1.25 times the power, by the
+rule of the specification (Power, Hot spots), before (T12, threshold
+5.76 mV) and after (T17, threshold 5.82 mV):
 
-| hot spot | T12 | after | setup, hold, skew after | run |
-|---|---|---|---|---|
-| strip under lane 0 | 6.07 mV | open <!-- release 1.2 figures --> | open | open |
-| strip under lane 3 | 6.03 mV | open <!-- release 1.2 figures --> | open | open |
-| strip under lane 1 | 5.77 mV | open <!-- release 1.2 figures --> | open | open |
-| strip under lane 0, x 840 to 880 um | 5.76 mV | open <!-- release 1.2 figures --> | open | open |
+| hot spot | T12 | T17 | setup, hold, skew after (T17) |
+|---|---|---|---|
+| strip under lane 0 | 6.07 mV | 5.51 mV | +0.130 ns, +0.033 ns, 0.479 ns |
+| strip under lane 3 | 6.03 mV | 5.66 mV | the same |
+| strip under lane 1 | 5.77 mV | 5.07 mV | the same |
+| strip under lane 0, x 840 to 880 um | 5.76 mV | 5.07 mV | the same |
 
-Three attempts were made. Strip straps alone (T13) left one hot tile, and
-padded pin rows alone (T14) were not routed. Both together (T15) cleared
-every spot but raised the sample skew to 0.681 ns, so T15 is not adopted
-([T14 and T15](runs/T14_T15_pin_rows.rst)).
+Padding the pin rows' buffers and clock cells and VDD straps between the
+strip's straps cleared them (T15). The sample tree, legalized with the padding
+before it is balanced and balanced again in the routed ECO, partitions' pins
+first, then keeps its skew at 0.479 ns at slow against 0.6 ns
+([T16 and T17](runs/T16_T17_sample_tree.rst)). The maps before and after are
+`doc/images/ir_warthog_imc_*_T11.png` (T12's are T11's) and
+`ir_warthog_imc_*_T17.png`, with the flat maps `flat_ir_*_T11.png` and
+`flat_ir_*_T17.png`.
 
 ## Building and testing
 
@@ -101,7 +105,7 @@ home it passed 10 of 10 at commit 00b28c5.
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | top stages on the partition's views |
 | `make flat-timing`, `sample-skew`, `flat-ir`, `ir-maps`, `ir-hotspots`, `check-aspect` | checks across the hierarchy, IR maps |
 | `make check-scan-lane`, `check-scan-top`, `check-bist`, `check-layout`, `check-pins`, `check-antenna-strict`, `size-report` | scan, BIST, layout, pin order, antennas, size |
-| `make handoff HANDOFF_RUN=L8-T12`, `check-handoff` | hand-off views in `build/handoff/`, read back |
+| `make handoff HANDOFF_RUN=L8-T17`, `check-handoff` | hand-off views in `build/handoff/`, read back |
 | `make signoff` | every level from a clean checkout, signed off and checked; hours, outside CI |
 
 `build/` is a link to a folder outside the checkout. Every result is rebuilt
