@@ -11,10 +11,7 @@ The port behaviour is given in the interface description (doc/interface.rst) and
 architecture in the specification (doc/plan.rst).
 
 Figures on this page come from the signed-off databases of run L8 (partition)
-and run T12 (top, built on L8), as recorded in runs/. T12 is T11 with one hold
-delay cell taken out of the ``adc_valid`` input; the IR maps and the hot-spot
-figures are T11's, which T12's sign-off repeats (4.86 mV on VDD, 5.40 mV on
-VSS).
+and run T17 (top, built on L8), as recorded in runs/.
 
 Placement
 ---------
@@ -52,17 +49,17 @@ west    y 16.80 to 304.50      10.50 to 10.92  ``tune_state``, ``rst_sample_n``,
 ======  =====================  ==============  ============================================
 
 Every pin with its position is listed in the pin order table of the top
-(doc/pin_order_warthog_imc.rst, run T12). The partition's own table
+(doc/pin_order_warthog_imc.rst, run T17). The partition's own table
 (doc/pin_order_imc_lane.rst, run L8) is needed only if you read the
 partition's layout. Both are written by ``scripts/pin_order.py`` from the
 final DEF of their level, and the script fails when the south edge is not
 interleaved lane by lane as above or a west-edge port stands on another edge.
 To regenerate the top's table, run::
 
-    python3 scripts/pin_order.py --run T12 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
+    python3 scripts/pin_order.py --run T17 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
 
-``make check-pins PIN_RUN=T12`` checks both levels' final DEFs the same way
-and writes the tables into build/checks/. On T12 and L8 it passes, with 302
+``make check-pins PIN_RUN=T17`` checks both levels' final DEFs the same way
+and writes the tables into build/checks/. On T17 and L8 it passes, with 302
 pins on the top's south edge and 28 on its west edge.
 
 Note that ``ahb_htrans[0]`` is not read, because the slave starts a transfer
@@ -105,17 +102,17 @@ beside them.
 The specification's limit is 24 mV (2%) per rail at 1.25 times the
 power-virus power. That is 1.6% at the power-virus power, shared between the
 two levels because their drops add. The measured power-virus power of the
-block is 246.8 mW (T12 sign-off).
+block is 247.8 mW (T17 sign-off).
 
 ===============  ==================  ================  ================================  ====
 level            fed at              limit             result                            run
 ===============  ==================  ================  ================================  ====
 ``imc_lane``     north ends of its   0.8% (9.6 mV)     2.26 mV on VDD (0.19%), 2.16 mV   L8
                  TopMetal1 straps                      on VSS, at 46.25 mW
-``warthog_imc``  the five taps       0.8% (9.6 mV)     5.40 mV on VSS (0.45%), 4.86 mV   T11
-                                                       on VDD, at 246.8 mW
-both, flat       the five taps       24 mV at 1.25     6.57 mV on VSS, 6.00 mV on VDD,   T11
-                                     times the power   at 1.25 times 246.8 mW
+``warthog_imc``  the five taps       0.8% (9.6 mV)     5.33 mV on VSS (0.44%), 4.53 mV   T17
+                                                       on VDD, at 247.8 mW
+both, flat       the five taps       24 mV at 1.25     6.50 mV on VSS, 5.54 mV on VDD,   T17
+                                     times the power   at 1.25 times 247.8 mW
 ===============  ==================  ================  ================================  ====
 
 The limit is counted from the taps, with the taps held at the ideal supply.
@@ -123,20 +120,17 @@ The drop in your ring and pads up to the taps is not part of it, so you must
 budget it at chip level in addition to the block's 24 mV.
 
 The drop maps at 1.25 times the power are in doc/images/. The flat maps are
-flat_ir_VDD_T11.png and flat_ir_VSS_T11.png (``make flat-ir``), and the maps
+flat_ir_VDD_T17.png and flat_ir_VSS_T17.png (``make flat-ir``), and the maps
 of each level's own grid are ir_imc_lane_VDD_L8.png, ir_imc_lane_VSS_L8.png,
-ir_warthog_imc_VDD_T11.png and ir_warthog_imc_VSS_T11.png (``make ir-maps``).
+ir_warthog_imc_VDD_T17.png and ir_warthog_imc_VSS_T17.png (``make ir-maps``).
 
 ``make ir-hotspots`` judges these maps by the hot-spot rule of the
-specification (Power, Hot spots). The partition has none on either rail,
-and the top has none on VSS. On VDD the top's own map has two in the north
-rows of the south strip, under lanes 0 and 3 (6.07 and 6.03 mV at 1.25
-times the power, 1.58 and 1.57 times the top's mean), and a third of two
-tiles under lane 1 exactly at the rule's ratio (5.77 mV, 1.50 times). The
-flat map has one tile of them (6.00 mV). Their via stacks carry 1.0 to 1.1 times the 99th
-percentile of the top's stack current and their straps at most 0.6 times
-that of its strap current, so the feed is not their limit. They are listed
-under Open items.
+specification (Power, Hot spots), and none has a hot spot. The top's own map
+keeps 0.16 mV on VDD and 0.36 mV on VSS to the rule's threshold, the flat map
+0.46 and 0.25 mV (T17). The four VDD spots that T12 had in the north rows of
+the south strip, under the partitions' pin edges (6.07 mV at most at 1.25
+times the power), were cleared by spreading those rows' buffers and by VDD
+straps between the strip's straps there.
 
 Routing layers
 --------------
@@ -176,8 +170,8 @@ both        40 ns (25 MHz)        tester (shift)  0.3 ns               0.05 ns
 ==========  ====================  ==============  ===================  ====================
 
 The constraints add 5% on-chip variation (late derate 1.05, early 0.95) on
-cells and nets. The sample-domain skew across the hierarchy is 0.580 ns at
-slow and 0.347 ns at fast, against 0.6 ns (T12, ``make sample-skew``).
+cells and nets. The sample-domain skew across the hierarchy is 0.479 ns at
+slow and 0.351 ns at fast, against 0.6 ns (T17, ``make sample-skew``).
 
 Both resets are active low, and a reset of one domain leaves the other
 running.
@@ -221,22 +215,22 @@ rst_sample_n                none        7.5 ns to the synchronizer in func and b
 
 The constraints of each mode are in ``constraints/warthog_imc/`` and are read
 from the project's root. ``flow.sdc`` is used by the implementation flow
-only. The slacks are those of the T12 sign-off, with extracted parasitics, in
+only. The slacks are those of the T17 sign-off, with extracted parasitics, in
 every corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C).
 
 =====  =============  ====================================  ==============  ============  ===========
 mode   file           case analysis                         clocks          setup (slow)  hold (fast)
 =====  =============  ====================================  ==============  ============  ===========
-func   ``func.sdc``   test_mode 0, scan_en 0                7.5 and 10 ns   +0.046 ns     +0.051 ns
-shift  ``shift.sdc``  test_mode 1, scan_en 1                40 ns on both   +6.343 ns     +0.051 ns
-bist   ``bist.sdc``   test_mode 0, scan_en 0, every         7.5 and 10 ns   +0.046 ns     +0.051 ns
+func   ``func.sdc``   test_mode 0, scan_en 0                7.5 and 10 ns   +0.130 ns     +0.033 ns
+shift  ``shift.sdc``  test_mode 1, scan_en 1                40 ns on both   +6.439 ns     +0.033 ns
+bist   ``bist.sdc``   test_mode 0, scan_en 0, every         7.5 and 10 ns   +0.130 ns     +0.047 ns
                       ``bist_active_q`` at 1
 =====  =============  ====================================  ==============  ============  ===========
 
 In func and bist the paths between the two clocks are bounded to 7.5 ns and
 have no hold check. Flat timing across the hierarchy on the final netlists
-(T12, ``make flat-timing``) meets every mode at both corners: setup +0.046 ns
-at slow in func and bist, hold +0.012 ns at fast at worst.
+(T17, ``make flat-timing``) meets every mode at both corners: setup +0.130 ns
+at slow in func and bist, hold +0.005 ns at fast at worst.
 
 Test
 ----
@@ -262,7 +256,7 @@ shift clock     40 ns on ``clk_sample`` and ``clk_fabric`` from one source
 ==============  ===================================================================
 
 ``make check-scan-top`` shifts 4,056 cycles through all eight chains of the
-T12 netlists and compares 2,156 bits out of each chain. It passes.
+T17 netlists and compares 2,156 bits out of each chain. It passes.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -280,27 +274,26 @@ BIST covers all 11 SRAMs and is run by software through the AHB-Lite port:
 BIST takes about 2,600 clk_sample cycles. While it runs, memory accesses end
 with an ERROR response, adaptation is held off and the filter goes on with
 its working registers. At its end the lanes load the current tuning state.
-On the T12 netlists with the L8 partition, BIST started in mid-traffic passes
+On the T17 netlists with the L8 partition, BIST started in mid-traffic passes
 on all 11 SRAMs (``make check-bist``). The result is kept in
 doc/bist_result.txt.
 
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=L8-T12`` collects the views of each level into
+``make handoff HANDOFF_RUN=L8-T17`` collects the views of each level into
 ``build/handoff/warthog_imc/`` and ``build/handoff/imc_lane/``, from the
 signed-off databases in ``build/``. The runs must be named, because the
 manifest records them.
 
-Release 1.1 is commit f6962a9, and its database is release 1.0's (commit
-2869a52). ``make signoff`` builds every level from a clean checkout, signs
+Release 1.2 is commit 4a48835, with the partition of run L8 and the top of
+run T17. ``make signoff`` builds every level from a clean checkout, signs
 both off, runs the project's own checks and writes these views, in about two
 hours on 10 threads for the partition and 8 for the top. Each stage ends in
 PASS, FAIL, or OPEN where its check's key stands in signoff/pending, and the
 run ends in ``make_signoff: OPEN`` while any row stands. From a fresh clone of
-release 1.1 it rebuilt L8 and T12 byte for byte and ended in OPEN (ir_hotspots
-top_aspect), every other stage passing (run R2). Release 1.0 had rebuilt
-them byte for byte before the verdict was added (run R1).
+release 1.2 it RELSENTENCE (run R3). Releases 1.0 and 1.1 had rebuilt L8 and
+T12 the same way (runs R1 and R2).
 
 ==============================  ===========================  ==================================================
 file                            copies                       contents
@@ -323,7 +316,7 @@ file                            copies                       contents
 corner, mode, size, SHA-256, source, run and commit. ``make check-handoff``
 reads all 30 files back in fresh sessions, links the top's netlist with the
 partition's timing models and times each corner in one mode (slow in func,
-typical in shift, fast in bist). On L8 and T12 it passes.
+typical in shift, fast in bist). On L8 and T17 it passes.
 
 The top's netlist and SPEF stop at the partitions. For timing across the
 hierarchy, read them together with the partition's netlist and SPEF of the
@@ -339,36 +332,27 @@ These files complete the hand-off:
 =================================================================  =====================================================
 file                                                               contents
 =================================================================  =====================================================
-doc/pin_order_warthog_imc.rst                                      pin order of the top (T12)
+doc/pin_order_warthog_imc.rst                                      pin order of the top (T17)
 doc/pin_order_imc_lane.rst                                         pin order of the partition (L8)
-doc/bist_result.txt                                                BIST simulation result (T12 with L8)
-doc/images/flat_ir_VDD_T11.png, flat_ir_VSS_T11.png                flat IR maps at 1.25 times the power (T11)
+doc/bist_result.txt                                                BIST simulation result (T17 with L8)
+doc/images/flat_ir_VDD_T17.png, flat_ir_VSS_T17.png                flat IR maps at 1.25 times the power (T17)
 doc/images/ir_imc_lane_VDD_L8.png, ir_imc_lane_VSS_L8.png          the partition's own grid at 1.25 times its power (L8)
-doc/images/ir_warthog_imc_VDD_T11.png, ir_warthog_imc_VSS_T11.png  the top's own grid at 1.25 times its power (T11)
+doc/images/ir_warthog_imc_VDD_T17.png, ir_warthog_imc_VSS_T17.png  the top's own grid at 1.25 times its power (T17)
 doc/interface.rst, doc/plan.rst                                    ports, registers and specification
 =================================================================  =====================================================
 
 Open items
 ----------
 
-Both levels end their sign-off in SIGNOFF PASS (L8 and T12). These items
+Both levels end their sign-off in SIGNOFF PASS (L8 and T17). These items
 remain open:
 
-- Hot spots remain on the top's VDD map in the south strip's rows under the
-  partitions' pin edges (see Supply and IR drop), where the repair gathers
-  the buffers that drive the partitions' inputs. VDD straps between the
-  strip's straps there (T13) left one hot tile. Padding those rows' buffers
-  and clock cells as well (T15) cleared every spot but raised the sample
-  tree's spread across the hierarchy to 0.681 ns against 0.6 ns, so neither
-  is adopted. It is listed in signoff/pending as ``ir_hotspots``, and ``make
-  ir-hotspots`` fails on it. The spots lie 0.31 mV over the rule's threshold
-  at most and the drop there is 6.07 mV at 1.25 times the power, well within
-  the 24 mV limit.
 - The top's outline is 4675.68 × 1728.72 um, 2.70:1 against the
   specification's 2.5:1, because the centre column needs its width for its
   logic and the three average SRAMs. Floorplans at 2.50:1 within the same
   area (A1 and A2) overflowed four to six times more at global route than
-  T10's floorplan. It is listed in signoff/pending as ``top_aspect``, and
+  T10's floorplan, and one at 2.60:1 with the widest outline that the area
+  allows (A3) 1.8 times more than T12's. It is listed in signoff/pending as ``top_aspect``, and
   ``make check-aspect`` fails on it.
 - The top's DRC leaves out the kit's extra rule groups, as a release run of
   over 10,000 cells does. Flat over the whole top they had not ended after
@@ -378,8 +362,8 @@ remain open:
   100 um windows around the four pins that an earlier version marked (G1,
   G2). You should run them over the whole merged chip in your own DRC.
 - The stricter copy of the kit's antenna deck, which ``signoff`` does not
-  run, reads nine gates at 200.1 to 210.8 against the deck's limit of 200 on
-  the top's merged GDS (T11) and five at up to 210.8 in the partition (L8g).
+  run, reads eight gates at 200.4 to 210.8 against the deck's limit of 200
+  on the top's merged GDS (T17) and five at up to 210.8 in the partition (L8g).
   The project accepts a ratio up to 220, so the check passes.
 
 A tap update that state loads or software accesses displace waits for a free

@@ -97,7 +97,7 @@ lock,design,bench,coverage,mutants` on both levels, the verdict tests, the
 four-state run, the read-modify-write check, the partition flow through
 placement, the floorplan and scan check and `signoff run --early` on both
 levels, and ends with `N passed, N failed`. From a fresh clone with an empty
-home it passed 10 of 10 at commit 00b28c5.
+home it passed 10 of 10 at commit f879690.
 
 | target | result |
 |---|---|
