@@ -40,8 +40,8 @@ T16 changed the tree stage and the ECO (``cts.tcl``, ``tree.tcl``,
 - Both ECO passes balance, in three rounds timed again after each. A late
   leaf gets faster masters for its delay cells, one swap at a time.
 - The window runs from 0.30 ns before the latest partition sink (its pin
-  plus the longest inner path) to that sink, since the ECO moves no
-  partition sink.
+  plus the longest inner path) to that sink, so that the top's sinks stay
+  within the partitions' own spread of 0.354 ns.
 
 T16's partitions' leaves were judged with their shortest inner path against
 that window, which took every early partition 0.05 ns beyond the latest one.
@@ -81,7 +81,7 @@ and the fix stage (``eco.tcl``, ``eco_edits.tcl``, ``fix.tcl``):
 Global route
 ------------
 
-T16's global route is T17's. It passes the project's gate before detailed
+T16's global route is T17's. It passes the gate applied before detailed
 routing: no overflow, setup within 0.03 ns of T12's figure at that stage,
 and the IR estimate keeps at least 0.25 mV to the hot-spot threshold on both
 rails under both shares (``scripts/ir_estimate.sh``, which now fails under
@@ -171,12 +171,21 @@ T16 ended at +0.106 ns of setup and +0.032 ns of hold with a skew of
 late by its long wire, ``u_adc_capture.bc_i1[4]`` early by its leaf's
 spread). In T17 every strip hot spot is cleared on the top's sign-off map and
 on the flat map, on both rails, by ``make ir-hotspots``. The figures above
-come from the sign-off command's run of the placement, routing, power, IR,
-slack, electrical, clock and corner checks on T17's final database, all
-passing, with ``--record`` renewing ``runs/signoff.csv``, and from ``make
-sample-skew``, ``make flat-timing``, ``make flat-ir`` and ``make
-ir-hotspots`` on the same database. The whole sign-off run and every other
-own check ran on T17's rebuild from a fresh clone in the release run R3.
+come from the sign-off command on T17's final database, first with
+``--record`` on the placement, routing, power, IR, slack, electrical, clock
+and corner checks to renew ``runs/signoff.csv``, then the whole run::
+
+    SIGNOFF PASS warthog_imc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check needs the locked limits beside the clone, which the release
+run R3 has. Every own check passed on the same database: ``make
+sample-skew``, ``flat-timing`` (every mode at both corners), ``flat-ir``,
+``ir-hotspots``, ``check-scan-top``, ``check-bist``, ``check-layout``,
+``check-pins``, ``check-gds-cells``, ``size-report`` (43,192 cells at the
+top, 16,519 of them buffers and delay cells), the four-state run, the
+stricter antenna deck on the merged top (eight gates at 200.4 to 210.8, none
+over 220), and the hand-off views read back (30 files). ``make
+check-aspect`` fails at 2.70:1, as before.
 
 Not run on T16: its sign-off run failed on ``levels``, ``lvs`` and ``drc``
 because its build folder lacked the partition's sign-off results (copied into
