@@ -292,7 +292,7 @@ both off, runs the project's own checks and writes these views, in about two
 hours on 10 threads for the partition and 8 for the top. Each stage ends in
 PASS, FAIL, or OPEN where its check's key stands in signoff/pending, and the
 run ends in ``make_signoff: OPEN`` while any row stands. From a fresh clone of
-release 1.2 it RELSENTENCE (run R3). Releases 1.0 and 1.1 had rebuilt L8 and
+release 1.2 it rebuilt L8 and T17 byte for byte and ended in OPEN (top_aspect), every other stage passing (run R3). Releases 1.0 and 1.1 had rebuilt L8 and
 T12 the same way (runs R1 and R2).
 
 ==============================  ===========================  ==================================================

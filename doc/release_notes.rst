@@ -15,7 +15,7 @@ Release 1.2
 Release 1.2 is commit 4a48835. The partition is release 1.1's (run L8), and
 the top is run T17, built on it. ``make signoff`` ran from a fresh clone
 beside the locked limits, at 10 threads for the partition and 8 for the top,
-and ended in ``make_signoff: RELVERDICT`` after RELMINUTES minutes (run R3).
+and ended in ``make_signoff: OPEN (top_aspect)`` after 142 minutes (run R3). It rebuilt L8 and T17 byte for byte, both sign-off runs ended in SIGNOFF PASS with the lock check passing, and so did ``signoff run --release`` on both levels.
 
 The release clears the strip's hot spots on the present outline:
 

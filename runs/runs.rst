@@ -54,4 +54,5 @@ T17a  d72e602  top       fix        -0.027    -0.038    +0.028     0         .. 
 T17   d72e602  top       fix        +0.130    0         +0.033     0         0    641,556     strip hot spots cleared, skew 0.479 ns slow and 0.351 ns fast; adopted for release 1.2
 V1    b3b8d6c  both      verdict    ..        ..        ..         ..        ..   ..          make signoff on R1's build: OPEN (ir_hotspots top_aspect)
 R2    f6962a9  both      release    +0.046    0         +0.052     0         0    632,509     make signoff OPEN (ir_hotspots top_aspect) in 118 min; L8, T12 byte for byte; 1.1
+R3    4a48835  both      release    +0.130    0         +0.033     0         0    641,556     make signoff OPEN (top_aspect) in 142 min, L8 and T17 rebuilt byte for byte; --release PASS on both
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================

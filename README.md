@@ -45,7 +45,7 @@ L8 and T17 from a fresh clone and repeated their figures.
 Release 1.2 is commit 4a48835: the partition of run L8 and the top of run
 T17. `make signoff` rebuilt both levels from a fresh clone of it, and both
 levels end their whole `signoff run` in SIGNOFF PASS. The run as a whole ends
-in `make_signoff: RELVERDICT` (run R3), so the design is not signed off while
+in `make_signoff: OPEN (top_aspect)` after 142 minutes (run R3), so the design is not signed off while
 `top_aspect` stands. Every other stage passes, and setup, hold, the sample
 skew and the hot-spot rule are met on the same database that meets the IR
 limit. That database is the one handed off, as the [integration
