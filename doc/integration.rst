@@ -187,8 +187,8 @@ rst_fabric_n  AHB-Lite HRESETn, timed    4 clk_fabric cycles         on a clk_fa
 ============  =========================  ==========================  ==============================
 
 While the sample domain is in reset, and until the bridge has seen it leave
-reset (at most 4 clk_fabric cycles after the release), every AHB-Lite
-transfer ends with an ERROR response and ``dec_valid`` is low.
+reset (at most 4 clk_fabric cycles after the domain leaves reset), every
+AHB-Lite transfer ends with an ERROR response and ``dec_valid`` is low.
 
 Timing constraints
 ------------------

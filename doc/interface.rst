@@ -86,7 +86,9 @@ address  name         type  reset   fields
 0xC004   STEP         RW    0x0000  [3:0] mu_0, [7:4] mu_1, [11:8] mu_2,
                                     [15:12] mu_3
 0xC008   STATUS       RO    0x0000  [0] BIST busy, [1] BIST done, [2] BIST fail,
-                                    [3] taps loaded, [15:8] loaded state
+                                    [3] a load has been sent since reset,
+                                    [15:8] the state last sent to the lanes,
+                                    which may still be loading
 0xC00C   BIST         WO    ..      write 1 to [0] to start BIST; reads 0
 0xC010   BIST_FAIL    RO    0x0000  [2l+t] lane l tap SRAM t, [8+k] average
                                     SRAM k (TAPS = 2)
@@ -97,6 +99,13 @@ A value of K outside 1 to 12 written to ``CTRL.window`` is stored as the
 nearest of 1 and 12. Unused bits read 0. A write to a read-only register is
 ignored and ends OKAY. ``STATUS.done`` is set when BIST ends and cleared when
 it starts. ``BIST_FAIL`` holds the result of the last BIST.
+
+A write of ``CTRL`` or ``STEP`` takes effect at one clk_sample edge before its
+answer returns. From that edge on, ``adapt`` applies to blocks whose edge 6
+comes after it, K to blocks whose edge 7 comes after it, G and S to average
+updates whose edge 14 (the edge after the average store issues them) comes
+after it, the mu_j to updates whose edge 17 comes after it and ``update`` to
+updates whose edge 18 comes after it.
 
 AHB-Lite transfers
 ------------------
@@ -127,14 +136,15 @@ parts:
   holds, copies the whole state word into the snapshot register and returns
   the word from it. Reads of the other words return the snapshot. Read word 0
   first and the words of one state word come from one moment, even while
-  adaptation writes it. A commit to the snapshot's state, and BIST, empty the
-  snapshot.
+  adaptation writes it. A commit to the snapshot's lane and state, and BIST,
+  empty the snapshot.
 - Writes collect in a staging register, one per lane for the taps and one for
   the averages. A write of the last word (2·TAPS-1 for taps, 3·TAPS-1 for
   averages) commits the whole staging register to the state of that write in
   one SRAM write. Write every word, in any order, with the last word last.
   Words not written since reset keep 0 and words not written since the last
-  commit keep their earlier value.
+  commit keep their earlier value. BIST leaves the staging registers as they
+  are.
 
 Where requests meet
 -------------------
@@ -169,14 +179,17 @@ access and BIST               A memory access ends ERROR while BIST is busy;
 tune change during BIST       Held; at the end of BIST the present state is
                               loaded.
 access during sample reset    ERROR, until the bridge has seen the release (at
-                              most 4 clk_fabric cycles after it).
+                              most 4 clk_fabric cycles after the domain leaves
+                              reset).
 access during fabric reset    None is accepted; ``ahb_hreadyout`` stays high. A
                               transfer in the first address phase after the
                               release is served normally.
-sample reset in a transfer    The transfer ends ERROR. A write may or may not
-                              have taken effect.
-fabric reset in a transfer    The request completes on the sample side and its
-                              answer is dropped.
+sample reset in a transfer    The transfer ends ERROR, or OKAY with its data
+                              where its answer reached the fabric side before
+                              the reset did. A write may or may not have taken
+                              effect.
+fabric reset in a transfer    The transfer in its data phase may or may not act
+                              on the sample side, and its answer is dropped.
 ============================  ===================================================
 
 Tap read-modify-write
@@ -280,7 +293,8 @@ port            dir   width        use
 lane_id         in    2            lane number, static
 bc_valid        in    1            broadcast block valid (edge 0 registers)
 bc_iL, bc_qL    in    12           broadcast samples of all four lanes
-lane_valid      out   1            corrected block valid (edge 5)
+lane_valid      out   1            corrected block valid (edge 5), low until the
+                                   lane's first load after reset has landed
 lane_i, lane_q  out   14           corrected sample of this lane
 nb_valid        in    1            neighbour outputs valid (edge 6), the valid
                                    of the block; neighbours from the previous
@@ -309,8 +323,8 @@ mem_wdata       in    32           write data
 mem_ack         out   1            one-cycle answer, with mem_rdata
 mem_rdata       out   32           read data (0 for a write)
 mbist_start     in    1            one-cycle BIST start
-mbist_done      out   1            low from the edge after a start until the
-                                   lane's BIST is finished
+mbist_done      out   1            low from the edge that samples mbist_start
+                                   until the lane's BIST is finished
 mbist_fail      out   TAPS         per tap SRAM, valid while mbist_done is high
 ==============  ====  ===========  ================================================
 

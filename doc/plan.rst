@@ -41,7 +41,9 @@ The converter delivers the sample stream x(n) in blocks. Block m holds the
 samples x(4m + p) for lane p = 0 to 3. Only blocks captured with ``adc_valid``
 high belong to the stream, so a cycle with ``adc_valid`` low is a gap and not
 a sample. A sample index below 4m refers to the previous valid block. Before
-the first valid block after reset, x is zero.
+the first valid block after reset, x is zero. Blocks captured before the first
+load after reset has landed belong to the stream, although their outputs are
+invalid.
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -80,7 +82,8 @@ TAPS-1 the top returns each lane the outputs of its preceding lanes (lane 0
 gets lane 3 and lane 2 of the previous block).
 
 A window holds 2^K qualified blocks (K from 1 to 12, register ``CTRL.window``).
-A block is qualified when its output and its neighbour outputs are valid and
+A window keeps the K with which its first block was qualified. A block is
+qualified when its output and its neighbour outputs are valid and
 ``CTRL.adapt`` is set. The sums S_c and S_d over the window are exact (41 bits)
 and are scaled to 16 bits:
 
@@ -102,14 +105,14 @@ working registers at most 6 edges after L (the Memory command schedule gives
 the bound), so the next window starts with blocks filtered with the new taps
 only, in every lane, whatever each lane's own traffic. (Its lag neighbours
 can come from a block before the guard when a gap of ``adc_valid`` falls in it.) A block that arrives
-with ``cfg_adapt`` low discards the window in progress. Updates from
-adaptation and software commits to the current state do not discard a window:
-write taps with adaptation off when clean averages matter. The window's state
-(``corr_state``) is the state loaded in the working registers when its first
-block was filtered.
+with ``cfg_adapt`` low discards the window in progress, but a gap does not.
+Updates from adaptation and software commits to the current state do not
+discard a window: write taps with adaptation off when clean averages matter.
+The window's state (``corr_state``) is the state loaded in the working
+registers when its first block was filtered.
 
-The first valid block after reset is qualified, with the neighbours of the
-previous block taken as zero, as the inputs are.
+The first block with a valid output after reset is qualified, with the
+neighbours of the previous block taken as zero.
 
 Averages
 ~~~~~~~~
@@ -180,7 +183,8 @@ taps of the current state. They are loaded from the SRAMs:
 - when the top's registered ``tune_state`` differs from the value last sent to
   the lanes (``imc_tune`` sends ``tune_load`` with the new value one edge
   after it registers the change),
-- when the sample domain leaves reset, whatever ``tune_state`` is,
+- when the sample domain leaves reset, with ``tune_state`` as sampled at its
+  first edge out of reset (the request follows one edge later),
 - when BIST ends (changes during BIST are held until then),
 - and they take the data of a software commit to the current state when its
   write data register is loaded.
@@ -307,8 +311,9 @@ after the lane samples ``tune_load`` and lands at most 6 edges after it. A
 newer ``tune_load`` replaces a load request that has not been issued.
 
 The tap store issues the load command at the edge at which it samples
-``tune_load`` at its port, and the update command at the edge at which it
-samples ``upd_`` beat 1, both when nothing delays them. The working registers
+``tune_load`` at its port, the update command at the edge at which it samples
+``upd_`` beat 1, and a software access at the edge after the one at which it
+samples ``mem_req``, all when nothing delays them. The working registers
 take a load's data at X+2, and an update's result or a commit's data at X+3.
 
 The average store issues the update command at the edge at which it samples
@@ -362,9 +367,11 @@ Entry and exit follow the SRAM datasheet:
 
 The SRAM wrapper asserts that no access falls on the edge before or after the
 macro sees A_BIST_EN change. BIST takes about 2,600 cycles. While it runs,
-adaptation is held off, software accesses to the memories end with an ERROR
-response, and the filter goes on with its working registers. At its end the
-lanes load the current tuning state.
+software accesses to the memories end with an ERROR response, and the filter
+goes on with its working registers. Adaptation is held off from the start of
+BIST until 8 edges after its end, so the windows in progress are discarded,
+and correlations and updates that reach a store while BIST runs are dropped.
+At its end the lanes load the current tuning state.
 
 A_BIST_EN comes from ``bist_active_q`` in each collar, because the macro has
 no timing arc on it, and it is bounded by a maximum delay of one sample
@@ -404,8 +411,8 @@ the three clk_fabric cycles that the bridge needs to see the reset.
 clk_fabric edge, as AMBA requires, so the slave leaves reset on the same edge
 as the master. It has no synchronizer and is timed with recovery and removal.
 While it is low the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low.
-A request that is in the bridge when it falls completes on the sample side
-and its answer is dropped. The minimum low time is 4 clk_fabric cycles.
+A transfer in its data phase when it falls may or may not act on the sample
+side, and its answer is dropped. The minimum low time is 4 clk_fabric cycles.
 
 A reset of one domain alone leaves the other running. The sample domain's
 reset clears the filter pipeline, the correlation windows, the pending
@@ -443,7 +450,7 @@ Scan
 There are 8 scan chains at the top, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Each partition has 8 chains of equal length. Top chain k runs through chain k
 of lanes 0 to 3, as the RTL connects them, and then through an equal share of
-the top's own flops, clk_sample flops before clk_fabric flops, with a lockup
+the top's own flops, clk_fabric flops before clk_sample flops, with a lockup
 latch where a chain changes clock, so all 8 have the same length within one
 flop. No chain ends on a synchronizer's first stage.
 
