@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=resets",
       "+test=edges",
-      "+test=restart_commits"
+      "+test=commits",
+      "+test=pend_states"
     ]
   },
   "spec": "doc/plan.rst",

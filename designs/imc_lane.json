@@ -61,8 +61,8 @@
       "+test=bist",
       "+test=resets",
       "+test=edges",
-      "+test=restart_commits",
-      "+test=commit_order"
+      "+test=commits",
+      "+test=pend_states"
     ]
   },
   "spec": "doc/plan.rst",

@@ -188,7 +188,10 @@ rst_fabric_n  AHB-Lite HRESETn, timed    4 clk_fabric cycles         on a clk_fa
 
 While the sample domain is in reset, and until the bridge has seen it leave
 reset (at most 4 clk_fabric cycles after the domain leaves reset), every
-AHB-Lite transfer ends with an ERROR response and ``dec_valid`` is low.
+AHB-Lite transfer ends with an ERROR response and ``dec_valid`` is low. A
+transfer in the first address phase after ``rst_fabric_n`` rises is served
+when the sample domain is out of reset, with up to two more wait states than a
+later one.
 
 Timing constraints
 ------------------

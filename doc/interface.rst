@@ -181,9 +181,13 @@ tune change during BIST       Held; at the end of BIST the present state is
 access during sample reset    ERROR, until the bridge has seen the release (at
                               most 4 clk_fabric cycles after the domain leaves
                               reset).
-access during fabric reset    None is accepted; ``ahb_hreadyout`` stays high. A
-                              transfer in the first address phase after the
-                              release is served normally.
+access during fabric reset    None is accepted and nothing on the bus acts;
+                              ``ahb_hreadyout`` stays high. A transfer in the
+                              first address phase after the release is served
+                              normally when the sample domain is out of reset,
+                              with up to two more wait states, because the
+                              bridge samples the sample side twice before it
+                              launches or refuses a transfer.
 sample reset in a transfer    The transfer ends ERROR, or OKAY with its data
                               where its answer reached the fabric side before
                               the reset did. A write may or may not have taken
@@ -206,9 +210,10 @@ An update is issued at the edge at which the lane samples its ``upd_`` beat 1
 when nothing else takes that edge. No command may issue one or three edges
 after another, so an update can also wait one edge for a free edge and is then
 written 5 edges after it arrives. The tap store gives a free edge first to a
-state load, then to a software access and last to an update (see the
-specification, section Memory command schedule), so loads and software
-accesses are never starved.
+state load, then to a software access and last to an update, but the free edge
+after a load goes to a waiting software access or update (see the
+specification, section Memory command schedule), so no kind of command is
+starved.
 
 Displaced updates
 ~~~~~~~~~~~~~~~~~
@@ -237,32 +242,21 @@ software access            one for each tap access that needs the SRAM: a read
                            commit)
 update ahead of a commit   at most one, the update of the same state that was
                            waiting when the commit arrived
+earlier update             at most one, the update of another state that was
+                           waiting when this one arrived
 BIST                       none, because BIST discards a waiting update (see
                            below)
 =========================  ====================================================
 
-A tuning state that changes on every edge makes a load request on every edge,
-so loads take every free edge (leaving every second one to a waiting software
-access) and an update waits until the changes stop. A change on every second
-edge does the same. For example, in the bench run ``tune_storm`` the state
-alternates on every edge for 100 edges and on every second edge for 100 more,
-and one update waits 204 edges behind 102 loads (the bound is 205) and is
-written 208 edges after it arrives. In the bench run ``slots`` the state
-changes on every edge while software reads taps, and an update waits 420
-edges behind 208 loads and 2 software accesses (the bound is 421) and is
-written 424 edges after it arrives.
-
-The wait stays short when ``tune_state`` changes at most once in 12 edges. The
-commands ahead of an update take free edges two apart from at most one edge
-after its arrival, so the first four of them issue within 7 edges of it. A
-load issues at most 4 edges after its request, so two loads among them would
-need requests less than 12 edges apart. Two software accesses cannot be among
-them either, because the top sends one access at a time and the next request
-reaches a lane at least 16 edges after the one before. With changes at least
-12 edges apart, an update therefore waits behind at most one load, one
-software access and one update ahead of a commit. It waits at most 7 edges
-and is written at most 11 edges after it arrives, or 5 and 9 edges when no
-commit to its state is waiting.
+A tuning state that changes on every edge makes a load request on every edge.
+Loads then take every second free edge, and the free edge after each load goes
+to a waiting software access or update. The top sends software requests to a
+lane at least 16 edges apart, so at most one software access and the loads
+before and after it go ahead of the oldest waiting update. It waits at most 7
+edges, or 10 when it also waits for the update ahead of a commit and for the
+commit, and is written at most 11 or 14 edges after it arrives. Over every
+bench run, ``scripts/check_rmw.sh`` finds the longest wait at 8 edges and the
+longest time from arrival to write at 12.
 
 While an update waits, its deltas c' and d' are held in the lane's pending
 register (``pend_c_q`` and ``pend_d_q`` in ``imc_tap_store``). A later update
@@ -270,10 +264,12 @@ of the same state adds its deltas into that register, tap by tap, each sum
 saturated to 16 bits, and the merged update is written with one
 read-modify-write, so no delta is lost. Note that the saturation applies to
 the sum, so a merged update writes a different word from separate updates
-only when a sum passes the 16-bit range. An update that arrives behind a
-commit while the earlier update of its state still waits is kept in a
-register of its own (``later_c_q`` and ``later_d_q``) and moves to the pending
-register when the earlier update issues.
+only when a sum passes the 16-bit range. An update of another state, or one
+that arrives behind a commit while the earlier update of its state still
+waits, is kept in a second register (``later_c_q`` and ``later_d_q``), where
+later updates of its state add in the same way, and moves to the pending
+register when the earlier update issues. Updates of two states reach a lane at
+least 7 edges apart, so no third state arrives while both registers are full.
 
 A sample-domain reset and the start of BIST empty both registers, and the
 lanes ignore updates while BIST runs. BIST overwrites every tap word with

@@ -281,8 +281,9 @@ this order:
 
 1. none while BIST is starting or running;
 2. a state load, unless the previous command was a load and a software access
-   is waiting (so a tuning state that changes every cycle cannot starve the
-   bus);
+   is waiting, or the previous command was a load issued 2 edges before and an
+   update is waiting (so a tuning state that changes every cycle can starve
+   neither the bus nor adaptation);
 3. a software access, unless it is a commit to the state of an update that
    was already waiting when the commit arrived, which then goes first (the
    order is always update, then write); updates of that state that arrive
@@ -292,23 +293,35 @@ this order:
    in a register of its own until the commit has issued);
 4. an update.
 
-An update that cannot be issued when it arrives waits in one pending register
-per lane. A later update of the same state is added into it (each of c' and
-d' summed and saturated to 16 bits), so no delta is lost. An update that
-arrives when a slot is free while another of its state waits is merged with it
-and issued at once. A later update of another state does not arrive while the
-pending register is full: after a state change no window completes for at
-least 8 blocks, the updates still in flight are all of the old state and merge,
-and the one load and the one software access that can take slots in that time
-leave free slots for the pending update. The RTL asserts it. An update that is
-not displaced is written at most 5 edges after the lane samples its second
-beat, and every read-modify-write writes exactly 3 edges after its read,
-inside the limit of 5 cycles for one tap set.
+An update that cannot be issued when it arrives waits in the lane's pending
+register. An update that arrives behind it and cannot join it waits in a second
+register, the later register: an update of another state, or one of the
+pending state that arrives behind a commit. A later update of a held state is
+added into the register of its state (each of c' and d' summed and saturated to
+16 bits), so no delta is lost. When the pending update issues, the later one
+moves up. An update that arrives when a slot is free while another of its state
+waits is merged with it and issued at once.
+
+The free edge after a load goes to a waiting software access or update, and the
+top sends software requests to a lane at least 16 edges apart. So only one
+software access and the loads before and after it go ahead of the oldest
+waiting update, which is issued at most 7 edges after it arrives, or 10 edges
+when it also waits for the update ahead of a commit and for the commit. Windows
+of two states end at least 10 edges apart because of the 8-block guard, and the
+average store delays a correlation by at most 3 edges (one slot and one
+software access), so updates of two states reach a lane at least 7 edges
+apart. No update therefore finds both registers holding other states, and no
+commit arrives while the later register is full. The RTL asserts both and the
+wait of 10 edges.
+
+An update that is not displaced is written at most 5 edges after the lane
+samples its second beat, and every read-modify-write writes exactly 3 edges
+after its read, inside the limit of 5 cycles for one tap set.
 
 A load waits at most for the spacing rule (2 edges) and for one software access
-that goes ahead of a second load (2 edges), so it is issued at most 4 edges
-after the lane samples ``tune_load`` and lands at most 6 edges after it. A
-newer ``tune_load`` replaces a load request that has not been issued.
+or update that goes ahead of a second load (2 edges), so it is issued at most
+4 edges after the lane samples ``tune_load`` and lands at most 6 edges after
+it. A newer ``tune_load`` replaces a load request that has not been issued.
 
 The tap store issues the load command at the edge at which it samples
 ``tune_load`` at its port, the update command at the edge at which it samples
@@ -412,7 +425,10 @@ clk_fabric edge, as AMBA requires, so the slave leaves reset on the same edge
 as the master. It has no synchronizer and is timed with recovery and removal.
 While it is low the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 A transfer in its data phase when it falls may or may not act on the sample
-side, and its answer is dropped. The minimum low time is 4 clk_fabric cycles.
+side, and its answer is dropped. Nothing on the bus while it is low acts. After
+the release the bridge samples the sample side's ready on two clk_fabric edges
+before it launches or refuses a transfer, and a transfer accepted in that time
+waits. The minimum low time is 4 clk_fabric cycles.
 
 A reset of one domain alone leaves the other running. The sample domain's
 reset clears the filter pipeline, the correlation windows, the pending

@@ -213,8 +213,8 @@ class WarthogImc:
         self.load_arrivals = {}
         self.update_arrivals = {}
         self.load_waiting = None
-        self.update_waiting = None
-        self.update_waiting_since = None
+        self.updates_waiting = []
+        self.last_tap_command = None
         self.tap_issues = set()
         self.working_landings = {}
 
@@ -342,7 +342,7 @@ class WarthogImc:
 
     def busy(self):
         return bool(self.load_arrivals or self.update_arrivals or self.corr_arrivals
-                    or self.load_waiting is not None or self.update_waiting is not None
+                    or self.load_waiting is not None or self.updates_waiting
                     or self.corr_waiting is not None or self.working_landings
                     or self.output_schedule)
 
@@ -468,31 +468,31 @@ class WarthogImc:
         self.load_waiting = (state, e)
 
     def _tap_store(self, e):
+        # Add an arriving update into the waiting one of its state, or queue it behind
         arriving = self.update_arrivals.pop(e, None)
         if arriving is not None:
-            if self.update_waiting is None:
-                self.update_waiting = arriving
-                self.update_waiting_since = e
-            else:
-                state, deltas = self.update_waiting
-                if state != arriving[0]:
-                    raise ModelError(f"edge {e}: update of state {arriving[0]} while "
-                                     f"one of state {state} waits")
-                self.update_waiting = (state, [merge_deltas(w, a)
-                                               for w, a in zip(deltas, arriving[1])])
+            held = [entry for entry in self.updates_waiting if entry[0] == arriving[0]]
+            if held:
+                held[0][1] = [merge_deltas(w, a) for w, a in zip(held[0][1], arriving[1])]
                 self.counts["updates_merged"] += 1
+            elif len(self.updates_waiting) == 2:
+                states = [entry[0] for entry in self.updates_waiting]
+                raise ModelError(f"edge {e}: update of state {arriving[0]} while updates of "
+                                 f"states {states[0]} and {states[1]} wait")
+            else:
+                self.updates_waiting.append([arriving[0], arriving[1], e])
 
-        # An update that arrives at a free slot leaves together with the one waiting
+        # Give the free edge after a load to a waiting update, ahead of the next load
         may_issue = self._may_issue(self.tap_issues, e)
-        if may_issue and self.load_waiting is not None:
+        after_load = (e - 2) in self.tap_issues and self.last_tap_command == "load"
+        if may_issue and self.load_waiting is not None and not (after_load and self.updates_waiting):
             self._issue_load(e, *self.load_waiting)
             self.load_waiting = None
-        elif may_issue and self.update_waiting is not None:
-            self._issue_update(e, *self.update_waiting)
-            self.update_waiting = None
-            wait = e - self.update_waiting_since
-            self.counts["longest_update_wait"] = max(self.counts["longest_update_wait"], wait)
-        if arriving is not None and self.update_waiting is not None:
+        elif may_issue and self.updates_waiting:
+            state, deltas, since = self.updates_waiting.pop(0)
+            self._issue_update(e, state, deltas)
+            self.counts["longest_update_wait"] = max(self.counts["longest_update_wait"], e - since)
+        if arriving is not None and any(entry[0] == arriving[0] for entry in self.updates_waiting):
             self.counts["updates_waited"] += 1
 
         # Stop on a load that can no longer land within 6 edges, since the window guard relies on it
@@ -511,6 +511,7 @@ class WarthogImc:
                 raise ModelError(f"taps of lane {lane} state {state} were never written")
         data = [self.tap_sram[lane][state] for lane in range(LANES)]
         self.tap_issues.add(e)
+        self.last_tap_command = "load"
         self.working_landings[e + LOAD_TO_WORKING] = ("load", state, data)
         self.load_landings.append((request, e, e + LOAD_TO_WORKING))
         self.log.append((e, "tap", "load", state))
@@ -524,6 +525,7 @@ class WarthogImc:
             self.tap_sram[lane][state] = new
             data.append(new)
         self.tap_issues.add(e)
+        self.last_tap_command = "update"
         self.working_landings[e + UPDATE_TO_WORKING] = ("update", state, data)
         self.log.append((e, "tap", "update", state))
         self.counts["tap_updates"] += 1

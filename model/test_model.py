@@ -310,6 +310,31 @@ def test_update_merged_at_free_slot():
     check("both deltas written", model.tap_sram[0][0], ((16384 - 11, 2, 2, 16384 + 11),))
 
 
+def test_updates_of_two_states_wait():
+    model = configured(1, {0: [IDENTITY], 1: [IDENTITY], 2: [IDENTITY]}, ctrl=ctrl_value(0, 1, 1, 0, 0))
+    model.tap_issues.update(range(99, 104))
+    model.update_arrivals[100] = (0, [((10, -4),)] * LANES)
+    model.update_arrivals[102] = (1, [((1, 2),)] * LANES)
+    for _ in range(110):
+        model.clock_edge(0, 0, [(0, 0)] * 4)
+    check("issued in arrival order", [(e, s) for e, store, _, s in model.log if store == "tap"], [(107, 0), (109, 1)])
+    check("state 0 written", model.tap_sram[0][0], ((16384 - 10, 4, 4, 16384 + 10),))
+    check("state 1 written", model.tap_sram[0][1], ((16384 - 1, -2, -2, 16384 + 1),))
+
+    # A third state while two wait is out of the schedule's bounds
+    model = configured(1, {0: [IDENTITY], 1: [IDENTITY], 2: [IDENTITY]}, ctrl=ctrl_value(0, 1, 1, 0, 0))
+    model.tap_issues.update(range(99, 110))
+    for edge, state in ((100, 0), (102, 1), (104, 2)):
+        model.update_arrivals[edge] = (state, [((1, 1),)] * LANES)
+    try:
+        for _ in range(110):
+            model.clock_edge(0, 0, [(0, 0)] * 4)
+    except ModelError as error:
+        assert "while updates of states 0 and 1 wait" in str(error), f"wrong error: {error}"
+    else:
+        raise AssertionError("a third waiting state was not caught")
+
+
 def test_late_load_is_an_error():
     model = configured(1, {0: [IDENTITY], 1: [IDENTITY]})
 

@@ -25,7 +25,8 @@ module imc_ahb_slave (
     input  logic        bridge_abort,
     input  logic [31:0] bridge_rdata,
     input  logic        bridge_error,
-    input  logic        sample_ready
+    input  logic        sample_ready,
+    input  logic        sample_in_reset
 );
 
     typedef enum logic [1:0] {
@@ -78,7 +79,9 @@ module imc_ahb_slave (
         end
     end
 
-    // Data phase: wait states, then OKAY or a two-cycle ERROR
+    // Data phase: wait states, then OKAY or a two-cycle ERROR.
+    // For two cycles after a fabric reset the bridge shows neither ready nor
+    // reset, because it has not yet seen the sample side, so a transfer waits.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= SLAVE_IDLE;
@@ -92,7 +95,7 @@ module imc_ahb_slave (
                     ahb_hresp <= 1'b0;
                     if (accept) begin
                         ahb_hreadyout <= 1'b0;
-                        if (!sample_ready) begin
+                        if (sample_in_reset) begin
                             ahb_hresp <= 1'b1;
                             state <= SLAVE_ERROR;
                         end else if (launch_now) begin
@@ -103,7 +106,7 @@ module imc_ahb_slave (
                     end
                 end
                 SLAVE_WAIT: begin
-                    if (!sample_ready) begin
+                    if (sample_in_reset) begin
                         ahb_hresp <= 1'b1;
                         state <= SLAVE_ERROR;
                     end else if (launch_now) begin

@@ -17,6 +17,7 @@ module imc_cdc_bridge (
     output logic [31:0] fabric_rdata,
     output logic        fabric_error,
     output logic        fabric_sample_ready,
+    output logic        fabric_sample_in_reset,
 
     output logic        sample_req_valid,
     output logic [15:0] sample_addr,
@@ -40,6 +41,7 @@ module imc_cdc_bridge (
     logic          request_synced;
     logic          ack_synced;
     logic          ready_synced;
+    logic [1:0]    ready_sampled_q;
     sample_state_t sample_state;
     logic          dropped_q;
 
@@ -75,10 +77,17 @@ module imc_cdc_bridge (
         end
     end
 
+    // Check each launch against ready and idle
+    always_ff @(posedge clk_fabric) begin
+        if (fabric_launch) begin
+            assert (fabric_sample_ready && fabric_idle)
+                else $error("bridge: launch while the sample side is not seen ready or the handshake is busy");
+        end
+    end
+
     // Fabric side: acknowledge and sample-ready synchronizers.
-    // Ready resets to 1 so that the first transfer after a fabric reset is
-    // served; if the sample side is in reset, ready falls two edges later and
-    // the transfer ends with ERROR.
+    // Ready resets to 0, so nothing launches during a fabric reset or on a
+    // value never seen from the sample side, which may leave reset at any time.
     imc_sync #(
         .RESET_VALUE (1'b0)
     ) u_sync_ack (
@@ -89,13 +98,22 @@ module imc_cdc_bridge (
     );
 
     imc_sync #(
-        .RESET_VALUE (1'b1)
+        .RESET_VALUE (1'b0)
     ) u_sync_ready (
         .clk   (clk_fabric),
         .rst_n (rst_fabric_n),
         .d     (ready_q),
         .q     (ready_synced)
     );
+
+    // Mark the stages sampled since reset
+    always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+        if (!rst_fabric_n) begin
+            ready_sampled_q <= 2'b00;
+        end else begin
+            ready_sampled_q <= {ready_sampled_q[0], 1'b1};
+        end
+    end
 
     // Fabric side: status to the slave
     assign fabric_idle = !request_q && !ack_synced;
@@ -104,6 +122,9 @@ module imc_cdc_bridge (
     assign fabric_rdata = response_rdata;
     assign fabric_error = response_error;
     assign fabric_sample_ready = ready_synced;
+
+    // Take a low ready as a sample reset only once both stages hold a sample
+    assign fabric_sample_in_reset = ready_sampled_q[1] && !ready_synced;
 
     // Sample side: request synchronizer
     imc_sync #(

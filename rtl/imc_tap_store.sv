@@ -116,19 +116,29 @@ module imc_tap_store #(
     logic                     pend_merge;
     logic                     merge_due_q;
     logic                     pend_take_port;
+    logic                     pend_issue;
+    logic                     command_merge;
+    logic [DELTA_WIDTH-1:0]   merge_base_c;
+    logic [DELTA_WIDTH-1:0]   merge_base_d;
     logic [DELTA_WIDTH-1:0]   pend_c_merged;
     logic [DELTA_WIDTH-1:0]   pend_d_merged;
     logic [DELTA_WIDTH-1:0]   pend_c_now;
     logic [DELTA_WIDTH-1:0]   pend_d_now;
-    logic                     pend_first_issue;
     logic                     pend_take_later;
 
-    // update behind a commit
+    // later update
     logic                     later_full_q;
+    logic [7:0]               later_state_q;
     logic [DELTA_WIDTH-1:0]   later_c_q;
     logic [DELTA_WIDTH-1:0]   later_d_q;
+    logic [DELTA_WIDTH-1:0]   later_c_now;
+    logic [DELTA_WIDTH-1:0]   later_d_now;
     logic                     later_take;
+    logic                     later_merge;
+    logic                     later_due_q;
+    logic                     later_enable;
     logic                     later_clk;
+    logic                     update_lost;
 
     // issue
     logic                     bist_block;
@@ -312,8 +322,13 @@ module imc_tap_store #(
         if (!rst_n) begin
             commit_behind_q <= 1'b0;
         end else if (commit_arrival) begin
-            commit_behind_q <= pend_take_port ? (upd_state == mem_state)
-                                              : (pend_full_q && !pick_update && (pend_state_q == mem_state));
+            if (pend_take_port) begin
+                commit_behind_q <= (upd_state == mem_state);
+            end else if (pend_take_later) begin
+                commit_behind_q <= (later_state_q == mem_state);
+            end else begin
+                commit_behind_q <= pend_full_q && !pick_update && (pend_state_q == mem_state);
+            end
         end else if (pick_update || bist_begin) begin
             commit_behind_q <= 1'b0;
         end
@@ -349,11 +364,13 @@ module imc_tap_store #(
     end
 
     // choose the command for the next edge
-    // No command issues one or three edges after another, so reads and writes interleave.
+    // No command issues one or three edges after another, so reads and writes interleave. The
+    // free edge right after a load, which sees that load in the read stage, goes to a waiting
+    // update ahead of the next load, so loads on every edge cannot hold an update back.
     assign port_update = upd_valid && upd_beat && !bist_block;
     assign update_request = pend_full_q || port_update;
     assign issue_slot = !cmd_valid_q && !dat_valid_q && !bist_block;
-    assign pick_load = issue_slot && load_request && !(last_load_q && sw_need_command);
+    assign pick_load = issue_slot && load_request && !(last_load_q && sw_need_command) && !(land_load && update_request);
     assign pick_sw = issue_slot && !pick_load && sw_need_command && !sw_commit_blocked;
     assign pick_update = issue_slot && !pick_load && !pick_sw && update_request;
     assign issue = pick_load || pick_sw || pick_update;
@@ -397,9 +414,9 @@ module imc_tap_store #(
         .gated_clk   (cmd_delta_clk)
     );
 
-    // An update that arrives while the pending one can issue leaves merged with it. Its d'
-    // is added into the pending delta on the way to the read stage, where the pending and
-    // beat 1 registers still hold both deltas, so that no adder sits on upd_data.
+    // An update of the pending state that arrives while the pending one issues leaves merged
+    // with it. Its d' is added into the pending delta on the way to the read stage, where the
+    // pending and beat 1 registers still hold both deltas, so that no adder sits on upd_data.
     always_ff @(posedge cmd_delta_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_c_q <= '0;
@@ -409,7 +426,7 @@ module imc_tap_store #(
             cmd_c_q <= beat0_c_q;
             cmd_d_q <= upd_data;
             cmd_merge_q <= 1'b0;
-        end else if (port_update && !commit_behind_q) begin
+        end else if (command_merge) begin
             cmd_c_q <= pend_c_merged;
             cmd_d_q <= upd_data;
             cmd_merge_q <= 1'b1;
@@ -640,24 +657,38 @@ module imc_tap_store #(
     assign mem_ack = mem_ack_q;
     assign mem_rdata = mem_rdata_q;
 
-    // hold a displaced update and merge later ones of its state
-    // A later update of the pending state that cannot issue is added one edge after it
-    // arrives, from the beat registers, and the pending update can issue on that edge with
-    // the merged delta. One that arrives at a free slot issues at once with the pending one.
-    assign pend_first_issue = pick_update && commit_behind_q;
-    assign pend_take_port = port_update && (pend_first_issue ? !later_full_q : (!pend_full_q && !pick_update));
-    assign pend_take_later = pend_first_issue && later_full_q;
+    // hold displaced updates
+    // The pending register holds the oldest waiting update, and the later register the one
+    // behind it, which is of another state or of the pending state behind a commit. A later
+    // update of a held state that cannot issue is added into the register of its state one
+    // edge after it arrives, from the beat registers, through the one set of adders.
+    assign pend_issue = pick_update && pend_full_q;
+    assign pend_take_later = pend_issue && later_full_q;
+    assign command_merge = port_update && pend_full_q && !later_full_q && !commit_behind_q && (upd_state == pend_state_q);
     assign pend_merge = port_update && pend_full_q && !pick_update && !commit_behind_q && (upd_state == pend_state_q);
+    assign pend_take_port = port_update && (pend_full_q ? (pend_issue && !later_full_q && !command_merge) : !pick_update);
+    assign later_take = port_update && pend_full_q && (pick_update ? (later_full_q && (upd_state != later_state_q))
+                                                                   : (!pend_merge && !later_full_q));
+    assign later_merge = port_update && pend_full_q && !pick_update && !pend_merge && later_full_q && (upd_state == later_state_q);
+    assign update_lost = port_update && pend_full_q && !pick_update && !pend_merge && later_full_q && (upd_state != later_state_q);
     assign pend_enable = pend_take_port || pend_take_later || merge_due_q;
+    assign later_enable = later_take || later_due_q;
+
+    // add the waiting delta to the one in the beat registers
+    assign merge_base_c = later_due_q ? later_c_q : pend_c_q;
+    assign merge_base_d = later_due_q ? later_d_q : pend_d_q;
 
     for (genvar t = 0; t < TAPS; t++) begin : gen_merge
-        assign pend_c_merged[16*t +: 16] = add16(pend_c_q[16*t +: 16], beat0_c_q[16*t +: 16]);
-        assign pend_d_merged[16*t +: 16] = add16(pend_d_q[16*t +: 16], beat1_d_q[16*t +: 16]);
+        assign pend_c_merged[16*t +: 16] = add16(merge_base_c[16*t +: 16], beat0_c_q[16*t +: 16]);
+        assign pend_d_merged[16*t +: 16] = add16(merge_base_d[16*t +: 16], beat1_d_q[16*t +: 16]);
     end
 
     assign pend_c_now = merge_due_q ? pend_c_merged : pend_c_q;
     assign pend_d_now = merge_due_q ? pend_d_merged : pend_d_q;
+    assign later_c_now = later_due_q ? pend_c_merged : later_c_q;
+    assign later_d_now = later_due_q ? pend_d_merged : later_d_q;
 
+    // load the pending register
     imc_clock_gate u_pend_gate (
         .clk         (clk),
         .enable      (pend_enable),
@@ -674,8 +705,8 @@ module imc_tap_store #(
                 pend_c_q <= beat0_c_q;
                 pend_d_q <= upd_data;
             end else if (pend_take_later) begin
-                pend_c_q <= later_c_q;
-                pend_d_q <= later_d_q;
+                pend_c_q <= later_c_now;
+                pend_d_q <= later_d_now;
             end else begin
                 pend_c_q <= pend_c_merged;
                 pend_d_q <= pend_d_merged;
@@ -688,28 +719,29 @@ module imc_tap_store #(
             pend_full_q <= 1'b0;
             pend_state_q <= 8'd0;
             merge_due_q <= 1'b0;
+            later_due_q <= 1'b0;
         end else begin
-            merge_due_q <= (pend_merge || (pend_take_later && port_update)) && !bist_begin;
+            merge_due_q <= (pend_merge || (pend_take_later && port_update && (upd_state == later_state_q))) && !bist_begin;
+            later_due_q <= later_merge && !bist_begin;
             if (bist_begin) begin
                 pend_full_q <= 1'b0;
             end else if (pend_take_port) begin
                 pend_full_q <= 1'b1;
                 pend_state_q <= upd_state;
-            end else if (pick_update && pend_full_q && !pend_take_later) begin
+            end else if (pend_take_later) begin
+                pend_state_q <= later_state_q;
+            end else if (pend_issue) begin
                 pend_full_q <= 1'b0;
             end
         end
     end
 
-    // hold an update that arrives behind a commit
-    // While the update ahead of a commit waits, a later one of its state is kept apart here
-    // and moves to the pending register when the first issues. At most one arrives in that
-    // time, because the first waits for one load at most.
-    assign later_take = port_update && commit_behind_q && !pick_update;
-
+    // load the later register
+    // It moves to the pending register when the pending update issues. An update of another
+    // state that arrives on that edge takes its place.
     imc_clock_gate u_later_gate (
         .clk         (clk),
-        .enable      (later_take),
+        .enable      (later_enable),
         .test_enable (test_enable),
         .gated_clk   (later_clk)
     );
@@ -718,18 +750,25 @@ module imc_tap_store #(
         if (!rst_n) begin
             later_c_q <= '0;
             later_d_q <= '0;
-        end else begin
+        end else if (later_take) begin
             later_c_q <= beat0_c_q;
             later_d_q <= upd_data;
+        end else begin
+            later_c_q <= pend_c_merged;
+            later_d_q <= pend_d_merged;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             later_full_q <= 1'b0;
+            later_state_q <= 8'd0;
+        end else if (bist_begin) begin
+            later_full_q <= 1'b0;
         end else if (later_take) begin
             later_full_q <= 1'b1;
-        end else if (pend_first_issue || bist_begin) begin
+            later_state_q <= upd_state;
+        end else if (pend_take_later) begin
             later_full_q <= 1'b0;
         end
     end
@@ -916,7 +955,8 @@ module imc_tap_store #(
     // domain reset has acted once.
     logic       check_read_valid_q [3];
     logic [7:0] check_read_addr_q [3];
-    logic [2:0] pend_age_q;
+    logic [3:0] pend_age_q;
+    logic [3:0] later_age_q;
     logic       pend_displaced_q;
     logic       cmd_late_q;
     logic       rd_late_q;
@@ -940,7 +980,8 @@ module imc_tap_store #(
                 check_read_valid_q[i] <= 1'b0;
                 check_read_addr_q[i] <= 8'd0;
             end
-            pend_age_q <= 3'd0;
+            pend_age_q <= 4'd0;
+            later_age_q <= 4'd0;
             pend_displaced_q <= 1'b0;
             cmd_late_q <= 1'b0;
             rd_late_q <= 1'b0;
@@ -960,18 +1001,26 @@ module imc_tap_store #(
                 check_read_addr_q[i] <= check_read_addr_q[i-1];
             end
 
-            if (pend_take_port || pend_take_later) begin
-                pend_age_q <= 3'd1;
+            if (pend_take_port) begin
+                pend_age_q <= 4'd1;
                 pend_displaced_q <= issue;
+            end else if (pend_take_later) begin
+                pend_age_q <= (later_age_q == 4'd15) ? 4'd15 : later_age_q + 4'd1;
+                pend_displaced_q <= 1'b1;
             end else if (pend_full_q) begin
-                pend_age_q <= (pend_age_q == 3'd7) ? 3'd7 : pend_age_q + 3'd1;
+                pend_age_q <= (pend_age_q == 4'd15) ? 4'd15 : pend_age_q + 4'd1;
                 if (issue && !pick_update) begin
                     pend_displaced_q <= 1'b1;
                 end
             end
+            if (later_take) begin
+                later_age_q <= 4'd1;
+            end else if (later_full_q) begin
+                later_age_q <= (later_age_q == 4'd15) ? 4'd15 : later_age_q + 4'd1;
+            end
 
             if (issue) begin
-                cmd_late_q <= pick_update && pend_full_q && !pend_displaced_q && (pend_age_q > 3'd1);
+                cmd_late_q <= pick_update && pend_full_q && !pend_displaced_q && (pend_age_q > 4'd1);
             end
             if (cmd_valid_q) begin
                 rd_late_q <= cmd_late_q;
@@ -1008,14 +1057,18 @@ module imc_tap_store #(
                     else $error("tap store: update of state %0d written more than 5 edges after its beat 1", wr_state_q);
             end
             if (port_update && pend_full_q) begin
-                assert (upd_state == pend_state_q)
-                    else $error("tap store: update of state %0d meets a pending update of state %0d", upd_state, pend_state_q);
-                assert (!merge_due_q)
+                assert (!update_lost)
+                    else $error("tap store: update of state %0d meets held updates of states %0d and %0d", upd_state, pend_state_q, later_state_q);
+                assert (!merge_due_q && !later_due_q)
                     else $error("tap store: update beat 1 on two successive edges");
             end
-            if (later_take) begin
-                assert (!later_full_q)
-                    else $error("tap store: second update of state %0d behind a commit while the first waits", upd_state);
+            if (commit_arrival) begin
+                assert (!later_full_q && !later_take)
+                    else $error("tap store: commit to state %0d arrives while a later update waits", mem_state);
+            end
+            if (pend_issue) begin
+                assert (pend_age_q <= 4'd10)
+                    else $error("tap store: update of state %0d issued %0d edges after its beat 1", pend_state_q, pend_age_q);
             end
             assert (!(tune_load && bist_busy_q))
                 else $error("tap store: load request while BIST runs");

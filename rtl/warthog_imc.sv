@@ -142,6 +142,7 @@ module warthog_imc #(
     logic [31:0]               bridge_rdata;
     logic                      bridge_error;
     logic                      sample_ready;
+    logic                      sample_in_reset;
     logic                      req_valid;
     logic [15:0]               req_addr;
     logic                      req_write;
@@ -470,55 +471,57 @@ module warthog_imc #(
 
     // AHB-Lite port, bridge and registers
     imc_ahb_slave u_ahb_slave (
-        .clk            (clk_fabric),
-        .rst_n          (rst_fabric_n),
-        .ahb_hsel       (ahb_hsel),
-        .ahb_haddr      (ahb_haddr),
-        .ahb_htrans     (ahb_htrans),
-        .ahb_hwrite     (ahb_hwrite),
-        .ahb_hsize      (ahb_hsize),
-        .ahb_hwdata     (ahb_hwdata),
-        .ahb_hready     (ahb_hready),
-        .ahb_hrdata     (ahb_hrdata),
-        .ahb_hreadyout  (ahb_hreadyout),
-        .ahb_hresp      (ahb_hresp),
-        .bridge_launch  (bridge_launch),
-        .bridge_addr    (bridge_addr),
-        .bridge_write   (bridge_write),
-        .bridge_wdata   (bridge_wdata),
-        .bridge_size_ok (bridge_size_ok),
-        .bridge_idle    (bridge_idle),
-        .bridge_done    (bridge_done),
-        .bridge_abort   (bridge_abort),
-        .bridge_rdata   (bridge_rdata),
-        .bridge_error   (bridge_error),
-        .sample_ready   (sample_ready)
+        .clk             (clk_fabric),
+        .rst_n           (rst_fabric_n),
+        .ahb_hsel        (ahb_hsel),
+        .ahb_haddr       (ahb_haddr),
+        .ahb_htrans      (ahb_htrans),
+        .ahb_hwrite      (ahb_hwrite),
+        .ahb_hsize       (ahb_hsize),
+        .ahb_hwdata      (ahb_hwdata),
+        .ahb_hready      (ahb_hready),
+        .ahb_hrdata      (ahb_hrdata),
+        .ahb_hreadyout   (ahb_hreadyout),
+        .ahb_hresp       (ahb_hresp),
+        .bridge_launch   (bridge_launch),
+        .bridge_addr     (bridge_addr),
+        .bridge_write    (bridge_write),
+        .bridge_wdata    (bridge_wdata),
+        .bridge_size_ok  (bridge_size_ok),
+        .bridge_idle     (bridge_idle),
+        .bridge_done     (bridge_done),
+        .bridge_abort    (bridge_abort),
+        .bridge_rdata    (bridge_rdata),
+        .bridge_error    (bridge_error),
+        .sample_ready    (sample_ready),
+        .sample_in_reset (sample_in_reset)
     );
 
     imc_cdc_bridge u_cdc_bridge (
-        .clk_fabric          (clk_fabric),
-        .rst_fabric_n        (rst_fabric_n),
-        .clk_sample          (clk_sample),
-        .rst_sample_n        (rst_n),
-        .fabric_launch       (bridge_launch),
-        .fabric_addr         (bridge_addr),
-        .fabric_write        (bridge_write),
-        .fabric_wdata        (bridge_wdata),
-        .fabric_size_ok      (bridge_size_ok),
-        .fabric_idle         (bridge_idle),
-        .fabric_done         (bridge_done),
-        .fabric_abort        (bridge_abort),
-        .fabric_rdata        (bridge_rdata),
-        .fabric_error        (bridge_error),
-        .fabric_sample_ready (sample_ready),
-        .sample_req_valid    (req_valid),
-        .sample_addr         (req_addr),
-        .sample_write        (req_write),
-        .sample_wdata        (req_wdata),
-        .sample_size_ok      (req_size_ok),
-        .sample_resp_valid   (resp_valid),
-        .sample_resp_rdata   (resp_rdata),
-        .sample_resp_error   (resp_error)
+        .clk_fabric             (clk_fabric),
+        .rst_fabric_n           (rst_fabric_n),
+        .clk_sample             (clk_sample),
+        .rst_sample_n           (rst_n),
+        .fabric_launch          (bridge_launch),
+        .fabric_addr            (bridge_addr),
+        .fabric_write           (bridge_write),
+        .fabric_wdata           (bridge_wdata),
+        .fabric_size_ok         (bridge_size_ok),
+        .fabric_idle            (bridge_idle),
+        .fabric_done            (bridge_done),
+        .fabric_abort           (bridge_abort),
+        .fabric_rdata           (bridge_rdata),
+        .fabric_error           (bridge_error),
+        .fabric_sample_ready    (sample_ready),
+        .fabric_sample_in_reset (sample_in_reset),
+        .sample_req_valid       (req_valid),
+        .sample_addr            (req_addr),
+        .sample_write           (req_write),
+        .sample_wdata           (req_wdata),
+        .sample_size_ok         (req_size_ok),
+        .sample_resp_valid      (resp_valid),
+        .sample_resp_rdata      (resp_rdata),
+        .sample_resp_error      (resp_error)
     );
 
     imc_regs #(

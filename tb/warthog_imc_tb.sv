@@ -207,6 +207,7 @@ module warthog_imc_tb;
     int          ring_edge [RING];
     block_t      ring_block [RING];
     block_t      ring_prev [RING];
+    logic [7:0]  ring_tune [RING];
 
     // Output expectations around a sample reset
     int          either_lo;
@@ -287,6 +288,10 @@ module warthog_imc_tb;
     logic        mon_data_phase;
     logic        mon_error_first;
     int          mon_waits;
+
+    // Port-level references of the pending and bus-reset runs
+    logic        window_reference_on;
+    logic        lane_agree_on;
 
     // Every task and function sits in one class: Verilator inlines module
     // tasks at each call, which makes the bench too large to compile.
@@ -707,6 +712,7 @@ module warthog_imc_tb;
             ring_delta[e % RING] = delta_on && fir_unchecked && !case_active;
             ring_block[e % RING] = block;
             ring_prev[e % RING] = model_prev;
+            ring_tune[e % RING] = tune_state;
             if (valid)
                 model_prev = block;
         endfunction
@@ -992,6 +998,10 @@ module warthog_imc_tb;
                     delta_match(c, seen);
                 window_fill = 0;
             end
+            if (window_reference_on)
+                reference_block(c, seen);
+            if (lane_agree_on && ring_checked[idx])
+                lanes_agree(c, seen);
             obs_prev = seen;
             hold_out = seen;
         endfunction
@@ -1422,6 +1432,8 @@ module warthog_imc_tb;
         `include "warthog_imc_tb_bist.svh"
         `include "warthog_imc_tb_resets.svh"
         `include "warthog_imc_tb_commits.svh"
+        `include "warthog_imc_tb_pending.svh"
+        `include "warthog_imc_tb_bus_resets.svh"
 
     endclass
 
@@ -1554,6 +1566,8 @@ module warthog_imc_tb;
         mon_data_phase = 1'b0;
         mon_error_first = 1'b0;
         mon_waits = 0;
+        window_reference_on = 1'b0;
+        lane_agree_on = 1'b0;
         ctrl_value = CTRL_RESET;
         hready_hold_low = 1'b0;
         ahb_start_aligned = 1'b0;
@@ -1566,6 +1580,7 @@ module warthog_imc_tb;
             ring_delta[k] = 1'b0;
             ring_block[k] = '0;
             ring_prev[k] = '0;
+            ring_tune[k] = 8'h0;
         end
         for (int lane = 0; lane < LANES; lane++) begin
             commit_id[lane] = -1;
@@ -1625,8 +1640,25 @@ module warthog_imc_tb;
                 steps.test_commit_order();
             "bist":
                 steps.test_bist();
-            "resets":
+            // Restart the watchdog's count for each test of a group
+            "resets": begin
                 steps.test_resets();
+                edge_count = 0;
+                steps.test_reset_bus();
+                edge_count = 0;
+                steps.test_first_phase();
+            end
+            "commits": begin
+                steps.test_restart_commits();
+                edge_count = 0;
+                steps.test_commit_order();
+            end
+            "pend_states":
+                steps.test_pend_states();
+            "reset_bus":
+                steps.test_reset_bus();
+            "first_phase":
+                steps.test_first_phase();
             default:
                 steps.fail($sformatf("unknown test %s", test_name));
         endcase

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/bench_local
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-runs=${RUNS:-"workload adapt_tone fir_edges window_k12 small_signal tune_storm slots bist resets edges"}
+runs=${RUNS:-"workload adapt_tone fir_edges window_k12 small_signal tune_storm slots bist resets edges commits pend_states"}
 extra=${EXTRA:-}
 
 # Build

@@ -8,7 +8,8 @@ module tb_cdc_bridge;
     logic        clk_sample = 1'b0;
     logic        rst_fabric_n = 1'b0;
     logic        rst_sample_n = 1'b0;
-    logic        fabric_launch = 1'b0;
+    logic        launch_request = 1'b0;
+    logic        fabric_launch;
     logic [15:0] fabric_addr = '0;
     logic        fabric_write = 1'b0;
     logic [31:0] fabric_wdata = '0;
@@ -19,6 +20,7 @@ module tb_cdc_bridge;
     logic [31:0] fabric_rdata;
     logic        fabric_error;
     logic        fabric_sample_ready;
+    logic        fabric_sample_in_reset;
     logic        sample_req_valid;
     logic [15:0] sample_addr;
     logic        sample_write;
@@ -29,29 +31,30 @@ module tb_cdc_bridge;
     logic        sample_resp_error = 1'b0;
 
     imc_cdc_bridge dut (
-        .clk_fabric          (clk_fabric),
-        .rst_fabric_n        (rst_fabric_n),
-        .clk_sample          (clk_sample),
-        .rst_sample_n        (rst_sample_n),
-        .fabric_launch       (fabric_launch),
-        .fabric_addr         (fabric_addr),
-        .fabric_write        (fabric_write),
-        .fabric_wdata        (fabric_wdata),
-        .fabric_size_ok      (fabric_size_ok),
-        .fabric_idle         (fabric_idle),
-        .fabric_done         (fabric_done),
-        .fabric_abort        (fabric_abort),
-        .fabric_rdata        (fabric_rdata),
-        .fabric_error        (fabric_error),
-        .fabric_sample_ready (fabric_sample_ready),
-        .sample_req_valid    (sample_req_valid),
-        .sample_addr         (sample_addr),
-        .sample_write        (sample_write),
-        .sample_wdata        (sample_wdata),
-        .sample_size_ok      (sample_size_ok),
-        .sample_resp_valid   (sample_resp_valid),
-        .sample_resp_rdata   (sample_resp_rdata),
-        .sample_resp_error   (sample_resp_error)
+        .clk_fabric             (clk_fabric),
+        .rst_fabric_n           (rst_fabric_n),
+        .clk_sample             (clk_sample),
+        .rst_sample_n           (rst_sample_n),
+        .fabric_launch          (fabric_launch),
+        .fabric_addr            (fabric_addr),
+        .fabric_write           (fabric_write),
+        .fabric_wdata           (fabric_wdata),
+        .fabric_size_ok         (fabric_size_ok),
+        .fabric_idle            (fabric_idle),
+        .fabric_done            (fabric_done),
+        .fabric_abort           (fabric_abort),
+        .fabric_rdata           (fabric_rdata),
+        .fabric_error           (fabric_error),
+        .fabric_sample_ready    (fabric_sample_ready),
+        .fabric_sample_in_reset (fabric_sample_in_reset),
+        .sample_req_valid       (sample_req_valid),
+        .sample_addr            (sample_addr),
+        .sample_write           (sample_write),
+        .sample_wdata           (sample_wdata),
+        .sample_size_ok         (sample_size_ok),
+        .sample_resp_valid      (sample_resp_valid),
+        .sample_resp_rdata      (sample_resp_rdata),
+        .sample_resp_error      (sample_resp_error)
     );
 
     // Clocks: 10 ns and 7.5 ns, with a phase set by +phase_ps
@@ -65,6 +68,9 @@ module tb_cdc_bridge;
         forever #3.75 clk_sample = ~clk_sample;
     end
     always #5 clk_fabric = ~clk_fabric;
+
+    // Gate the launch as the slave does
+    assign fabric_launch = launch_request && fabric_sample_ready && fabric_idle;
 
     int errors = 0;
     int completed = 0;
@@ -120,6 +126,30 @@ module tb_cdc_bridge;
         end
     end
 
+    // Check the fabric side around its reset
+    realtime fabric_release_time = 0.0;
+    realtime ready_fall_time = -1.0;
+
+    always @(posedge rst_fabric_n) fabric_release_time = $realtime;
+    always @(negedge dut.ready_q) ready_fall_time = $realtime;
+
+    always @(posedge clk_fabric) begin
+        if (!rst_fabric_n && (fabric_sample_ready || fabric_sample_in_reset || fabric_launch)) begin
+            $display("ERROR: ready %b, in reset %b, launch %b during the fabric reset", fabric_sample_ready,
+                     fabric_sample_in_reset, fabric_launch);
+            errors++;
+        end
+        if (fabric_sample_ready && fabric_sample_in_reset) begin
+            $display("ERROR: ready and in reset together");
+            errors++;
+        end
+        if (fabric_launch && !dut.ready_q && ready_fall_time < fabric_release_time) begin
+            $display("ERROR: launch at %0.1f ns with the sample side not ready since the fabric release at %0.1f ns",
+                     $realtime, fabric_release_time);
+            errors++;
+        end
+    end
+
     // Fabric side: one transfer; outcome 0 done, 1 abort, 2 not ready, 3 fabric reset
     task automatic transfer(output int outcome);
         int tag;
@@ -129,7 +159,7 @@ module tb_cdc_bridge;
         waited = 0;
         @(posedge clk_fabric);
         #0.5;
-        while (!fabric_idle && rst_fabric_n && waited < 200) begin
+        while (!(fabric_idle && (fabric_sample_ready || fabric_sample_in_reset)) && rst_fabric_n && waited < 200) begin
             @(posedge clk_fabric);
             #0.5;
             waited++;
@@ -141,13 +171,17 @@ module tb_cdc_bridge;
             return;
         end
         if (!fabric_sample_ready) begin
+            if (!fabric_sample_in_reset) begin
+                $display("ERROR: neither ready nor reset seen");
+                errors++;
+            end
             outcome = 2;
             return;
         end
         tag = next_tag;
         next_tag++;
         launched_tag[tag] = 1'b1;
-        fabric_launch = 1'b1;
+        launch_request = 1'b1;
         fabric_addr = 16'(tag);
         fabric_wdata = 32'(tag);
         fabric_write = tag[0];
@@ -155,7 +189,7 @@ module tb_cdc_bridge;
         start = $realtime;
         @(posedge clk_fabric);
         #0.5;
-        fabric_launch = 1'b0;
+        launch_request = 1'b0;
         fabric_addr = 'x;
         fabric_wdata = 'x;
         waited = 0;
@@ -310,6 +344,40 @@ module tb_cdc_bridge;
             end
         join
         check_recovery("both resets");
+
+        $display("tb_cdc_bridge: sample release 0 to 24 ns after the fabric release");
+        for (int offset = 0; offset < 25; offset++) begin
+            int aborted_before;
+            int completed_before;
+            aborted_before = aborted;
+            completed_before = completed;
+            @(posedge clk_sample);
+            #0.2;
+            rst_sample_n = 1'b0;
+            rst_fabric_n = 1'b0;
+            repeat (16) @(posedge clk_sample);
+            @(posedge clk_fabric);
+            #0.2;
+            rst_fabric_n = 1'b1;
+            fork
+                begin
+                    #(offset * 1.0);
+                    @(posedge clk_sample);
+                    #0.2;
+                    rst_sample_n = 1'b1;
+                end
+                begin
+                    for (int attempt = 0; attempt < 20 && completed == completed_before; attempt++) begin
+                        transfer(outcome);
+                    end
+                end
+            join
+            if (aborted != aborted_before || completed == completed_before) begin
+                $display("ERROR: sample release %0d ns after the fabric release: %0d ended ERROR, %0d completed",
+                         offset, aborted - aborted_before, completed - completed_before);
+                errors++;
+            end
+        end
 
         $display("tb_cdc_bridge: random resets in random traffic");
         responder_delay_max = 20;

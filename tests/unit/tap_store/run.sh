@@ -55,9 +55,9 @@ else
     status=1
 fi
 
-echo "run: update of another state meets a full pending register, the assertion must fire"
+echo "run: update of a third state meets both holding registers full, the assertion must fire"
 "$build/obj/sim" +other_state > "$build/other_state.log" 2>&1
-if grep -q "meets a pending update" "$build/other_state.log"; then
+if grep -q "meets held updates" "$build/other_state.log"; then
     echo "  assertion fired as expected"
 else
     echo "  assertion did not fire"

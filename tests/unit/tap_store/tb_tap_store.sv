@@ -111,6 +111,7 @@ module tb_tap_store;
     int           edge_now = 0;
     int           errors = 0;
     int           later_takes = 0;
+    int           last_request = -100;
     int           bist_enable_edge = -1;
     access_t      accesses [$];
     command_t     commands [$];
@@ -256,6 +257,7 @@ module tb_tap_store;
 
     task automatic schedule_request(input int at_edge, input logic write, input int state, input int word, input logic [31:0] wdata);
         request_at[at_edge] = '{LANE, write, 8'(state), 3'(word), wdata};
+        last_request = at_edge;
     endtask
 
     task automatic wait_edges(input int count);
@@ -634,7 +636,7 @@ module tb_tap_store;
         base = edge_now + 6;
         tune_at[base] = 8'd4;
         schedule_update(base, 9, c1, d1);
-        tune_at[base + 2] = 8'd3;
+        schedule_request(base + 1, 1'b0, 40, 0, 32'd0);
         schedule_update(base + 2, 9, c2, d2);
         wait_until_edge(base + 16);
         expected = apply_update(value, merge_delta(c1, c2), merge_delta(d1, d2));
@@ -664,7 +666,7 @@ module tb_tap_store;
         base = edge_now + 6;
         tune_at[base] = 8'd4;
         schedule_update(base, 9, c1, d1);
-        tune_at[base + 2] = 8'd3;
+        schedule_request(base + 1, 1'b0, 40, 0, 32'd0);
         schedule_update(base + 3, 9, c2, d2);
         wait_until_edge(base + 16);
         check(count_commands(CMD_UPDATE, base, base + 16) == 1, "merged updates issued more than once");
@@ -940,6 +942,9 @@ module tb_tap_store;
         int     next_update;
         int     last_load_state;
         int     words_checked;
+        int     update_state;
+        int     update_edge;
+        int     storm_end;
         bit     reader_done;
         $display("test: random updates, loads and software reads");
         foreach (states[i]) begin
@@ -950,6 +955,9 @@ module tb_tap_store;
         first = edge_now + 4;
         last_edge = first + 3000;
         next_update = first;
+        update_state = states[0];
+        update_edge = first - 100;
+        storm_end = first;
         words_checked = 0;
         reader_done = 1'b0;
         fork
@@ -960,14 +968,20 @@ module tb_tap_store;
                         int state;
                         delta_t c;
                         delta_t d;
-                        state = u_dut.pend_full_q ? int'(u_dut.pend_state_q) : states[$urandom_range(2)];
+                        // change the state no sooner than 7 edges after the last update, as windows do
+                        state = (edge_now + 3 - update_edge < 7) ? update_state : states[$urandom_range(2)];
                         c = make_delta(int'($urandom_range(40)) - 20);
                         d = make_delta(int'($urandom_range(40)) - 20);
                         schedule_update(edge_now + 3, state, c, d);
                         expected[state] = apply_update(expected[state], c, d);
                         next_update = edge_now + 5;
+                        update_state = state;
+                        update_edge = edge_now + 3;
                     end
-                    if ($urandom_range(99) < 6) begin
+                    if (edge_now + 2 >= storm_end && $urandom_range(99) < 2) begin
+                        storm_end = edge_now + 2 + $urandom_range(40);
+                    end
+                    if ($urandom_range(99) < 6 || edge_now + 2 < storm_end) begin
                         last_load_state = states[$urandom_range(2)];
                         tune_at[edge_now + 2] = 8'(last_load_state);
                     end
@@ -982,10 +996,13 @@ module tb_tap_store;
                     wait_edges($urandom_range(12));
                     state = states[$urandom_range(2)];
                     if ($urandom_range(9) == 0) begin
-                        request_at[edge_now + 2] = '{2'd0, 1'b0, 8'(state), 3'd0, 32'd0};
+                        wait_until_edge(last_request + 14);
+                        schedule_request(edge_now + 2, 1'b0, state, 0, 32'd0);
+                        request_at[edge_now + 2].lane = 2'd0;
                         wait_edges(3);
                     end
                     for (int w = 0; w < 2 * TAPS; w++) begin
+                        wait_until_edge(last_request + 15);
                         read_word(state, w, rdata);
                         seen[32*w +: 32] = rdata;
                     end
@@ -1010,16 +1027,60 @@ module tb_tap_store;
                  count_commands(CMD_LOAD, first, last_edge), count_commands(CMD_READ, first, last_edge), words_checked);
     endtask
 
-    task automatic test_other_state_meets_pending();
+    task automatic test_two_states_held();
         int base;
-        $display("test: update of another state meets a full pending register (assertion expected)");
+        int later_before;
+        word_t expected9;
+        word_t expected10;
+        $display("test: updates of two states held at once, each written to its own state");
         load_state(3);
+        later_before = later_takes;
+        expected9 = apply_update(sram_word(9), make_delta(101), make_delta(-102));
+        expected10 = apply_update(apply_update(sram_word(10), make_delta(201), make_delta(-202)), make_delta(203), make_delta(-204));
         base = edge_now + 6;
         tune_at[base] = 8'd4;
+        schedule_update(base, 9, make_delta(101), make_delta(-102));
+        schedule_request(base + 1, 1'b0, 40, 0, 32'd0);
+        schedule_update(base + 2, 10, make_delta(201), make_delta(-202));
+        tune_at[base + 3] = 8'd5;
+        schedule_update(base + 4, 10, make_delta(203), make_delta(-204));
+        wait_until_edge(base + 20);
+        check(later_takes == later_before + 1, "no update of another state was held in the later register");
+        check(find_command(CMD_UPDATE, 9, base) == base + 6, "update of state 9 not issued in the edge after the load");
+        check(find_command(CMD_UPDATE, 10, base) == base + 8, "update of state 10 not issued after the one of state 9");
+        check(count_commands(CMD_UPDATE, base, base + 20) == 2, "updates of state 10 not merged in the later register");
+        check(sram_word(9) == expected9, "state 9 does not hold its own delta");
+        check(sram_word(10) == expected10, "state 10 does not hold the sum of its deltas");
+
+        $display("test: update of another state on the edge at which the pending one issues");
+        expected9 = apply_update(sram_word(9), make_delta(301), make_delta(-302));
+        expected10 = apply_update(sram_word(10), make_delta(401), make_delta(-402));
+        base = edge_now + 6;
+        tune_at[base] = 8'd4;
+        schedule_update(base, 9, make_delta(301), make_delta(-302));
+        tune_at[base + 1] = 8'd5;
+        schedule_update(base + 2, 10, make_delta(401), make_delta(-402));
+        wait_until_edge(base + 16);
+        check(find_command(CMD_UPDATE, 9, base) == base + 2, "update of state 9 not issued in the edge after the load");
+        check(find_command(CMD_UPDATE, 10, base) == base + 6, "update of state 10 not held behind the next load");
+        check(sram_word(9) == expected9, "state 9 took a delta of state 10");
+        check(sram_word(10) == expected10, "state 10 lost its delta");
+        check(!u_dut.pend_full_q && !u_dut.later_full_q, "holding registers still full");
+    endtask
+
+    task automatic test_third_state_meets_held();
+        int base;
+        $display("test: update of a third state meets both holding registers full (assertion expected)");
+        load_state(3);
+        base = edge_now + 6;
+        wait_until_edge(base - 2);
+        force u_dut.cmd_valid_q = 1'b1;
         schedule_update(base, 9, make_delta(1), make_delta(1));
-        tune_at[base + 2] = 8'd3;
         schedule_update(base + 2, 10, make_delta(1), make_delta(1));
-        wait_until_edge(base + 10);
+        schedule_update(base + 4, 11, make_delta(1), make_delta(1));
+        wait_until_edge(base + 6);
+        release u_dut.cmd_valid_q;
+        wait_edges(10);
     endtask
 
     initial begin
@@ -1038,7 +1099,7 @@ module tb_tap_store;
         end
 
         if ($test$plusargs("other_state")) begin
-            test_other_state_meets_pending();
+            test_third_state_meets_held();
         end else if ($test$plusargs("early_collars")) begin
             test_bist_entry();
         end else if ($test$plusargs("merge_behind_commit")) begin
@@ -1059,6 +1120,7 @@ module tb_tap_store;
             test_pending_merge();
             test_merge_then_issue();
             test_merge_at_free_slot();
+            test_two_states_held();
             test_load_bound();
             test_load_coalescing();
             test_load_starvation();

@@ -100,15 +100,14 @@ module tb_top;
         int          cycles;
     } transfer_t;
 
-    task automatic ahb_run(ref transfer_t list [$]);
+    // Start at once, from just after an edge
+    task automatic ahb_drive(ref transfer_t list [$]);
         int next;
         int data;
         int cycles;
         next = 0;
         data = -1;
         cycles = 0;
-        @(posedge clk_fabric);
-        #1;
         ahb_hsel = 1'b1;
         ahb_htrans = 2'b10;
         ahb_haddr = list[0].addr;
@@ -163,6 +162,12 @@ module tb_top;
         #1;
         ahb_htrans = 2'b00;
         ahb_hsel = 1'b0;
+    endtask
+
+    task automatic ahb_run(ref transfer_t list [$]);
+        @(posedge clk_fabric);
+        #1;
+        ahb_drive(list);
     endtask
 
     task automatic ahb_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -261,6 +266,18 @@ module tb_top;
         end
     endtask
 
+    // Release the sample pin a set time after the fabric reset
+    event    fabric_released;
+    realtime pin_delay = 0.0;
+
+    initial begin
+        forever begin
+            @(fabric_released);
+            #(pin_delay);
+            rst_sample_n = 1'b1;
+        end
+    end
+
     initial begin
         logic [31:0] rdata;
         logic        resp;
@@ -277,7 +294,17 @@ module tb_top;
         rst_fabric_n = 1'b1;
 
         $display("tb_top: transfer in the first address phase after the fabric release");
-        expect_read(ID, 32'h494D_0002, "first access");
+        item.write = 1'b0;
+        item.addr = ID;
+        item.size = 3'd2;
+        item.wdata = '0;
+        list.push_back(item);
+        ahb_drive(list);
+        if (list[0].resp || list[0].rdata !== 32'h494D_0002) begin
+            $display("ERROR first access: read %h gave %h resp %b", ID, list[0].rdata, list[0].resp);
+            errors++;
+        end
+        $display("  first access took %0d fabric cycles", list[0].cycles);
 
         $display("tb_top: register reset values and fields");
         expect_read(CTRL, 32'h0000_0010, "CTRL reset");
@@ -507,6 +534,58 @@ module tb_top;
         if (blocks_checked != 20) begin
             $display("ERROR: %0d of 20 blocks after the resets", blocks_checked);
             errors++;
+        end
+
+        $display("tb_top: read on the bus while a fabric reset drops a write");
+        expect_write(CTRL, 32'h0000_0010, "CTRL before the dropped write");
+        @(posedge clk_fabric);
+        #1;
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_haddr = CTRL;
+        @(posedge clk_fabric);
+        #1;
+        ahb_hwdata = 32'h0000_0030;
+        ahb_hwrite = 1'b0;
+        ahb_haddr = STEP;
+
+        // Assert the reset once the sample side has taken the request's first sample
+        @(posedge dut.u_cdc_bridge.request_q);
+        @(posedge clk_sample);
+        #0.5;
+        rst_fabric_n = 1'b0;
+        repeat (5) @(posedge clk_fabric);
+        #0.3;
+        rst_fabric_n = 1'b1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        repeat (30) @(posedge clk_fabric);
+        expect_read(CTRL, 32'h0000_0030, "write dropped by the fabric reset completed as itself");
+
+        $display("tb_top: write in the first address phase, sample pin released 0 to 12 ns after the fabric");
+        for (int offset = 0; offset <= 24; offset += 2) begin
+            rst_fabric_n = 1'b0;
+            rst_sample_n = 1'b0;
+            repeat (20) @(posedge clk_sample);
+            @(posedge clk_fabric);
+            #0.3;
+            rst_fabric_n = 1'b1;
+            item.write = 1'b1;
+            item.addr = STEP;
+            item.size = 3'd2;
+            item.wdata = 32'h0000_64E8;
+            list.delete();
+            list.push_back(item);
+            pin_delay = offset * 0.5;
+            -> fabric_released;
+            ahb_drive(list);
+            if (!list[0].resp) begin
+                $display("ERROR: write with the pin %0.1f ns after the fabric release ended OKAY", pin_delay);
+                errors++;
+            end
+            repeat (10) @(posedge clk_fabric);
+            expect_read(STEP, 32'h0, $sformatf("STEP after an ERROR write, pin %0.1f ns late", pin_delay));
         end
 
         $display("tb_top: %0d blocks checked, longest data phase %0d cycles", blocks_checked, longest_data_phase);
