@@ -292,6 +292,7 @@ module warthog_imc_tb;
     // Port-level references of the pending and bus-reset runs
     logic        window_reference_on;
     logic        lane_agree_on;
+    logic        probe_on;
 
     // Every task and function sits in one class: Verilator inlines module
     // tasks at each call, which makes the bench too large to compile.
@@ -1000,6 +1001,8 @@ module warthog_imc_tb;
             end
             if (window_reference_on)
                 reference_block(c, seen);
+            if (probe_on)
+                probe_block(c, seen);
             if (lane_agree_on && ring_checked[idx])
                 lanes_agree(c, seen);
             obs_prev = seen;
@@ -1568,6 +1571,7 @@ module warthog_imc_tb;
         mon_waits = 0;
         window_reference_on = 1'b0;
         lane_agree_on = 1'b0;
+        probe_on = 1'b0;
         ctrl_value = CTRL_RESET;
         hready_hold_low = 1'b0;
         ahb_start_aligned = 1'b0;

@@ -18,6 +18,7 @@
         int         reference_updates [256];
         int         reference_saturated;
         int         reference_largest;
+        logic [FIELDS*16-1:0] reference_windows [$];
 
         // ------------------------------------------------------------------
         // Window reference
@@ -61,6 +62,7 @@
             longint    c_delta;
             longint    d_delta;
             int        f;
+            logic [FIELDS*16-1:0] deltas;
             for (int lane = 0; lane < LANES; lane++) begin
                 taps = sram_tap[lane][state];
                 for (int t = 0; t < TAPS; t++) begin
@@ -71,10 +73,13 @@
                     taps[64*t+16 +: 16] = moved_coefficient(coef(taps, t, 1), -d_delta);
                     taps[64*t+32 +: 16] = moved_coefficient(coef(taps, t, 2), -d_delta);
                     taps[64*t+48 +: 16] = moved_coefficient(coef(taps, t, 3), c_delta);
+                    deltas[16*f +: 16] = 16'(c_delta);
+                    deltas[16*(f+1) +: 16] = 16'(d_delta);
                 end
                 sram_tap[lane][state] = taps;
             end
             reference_updates[state] = reference_updates[state] + 1;
+            reference_windows.push_back(deltas);
         endfunction
 
         // Follow the windows of the observed outputs. A qualified block has had no state change in
@@ -221,6 +226,219 @@
             wait_edges(20);
         endtask
 
+        // ------------------------------------------------------------------
+        // A commit among held updates
+        // ------------------------------------------------------------------
+
+        localparam logic [7:0] HELD_STATE = 8'd90;
+        localparam logic [7:0] HELD_OTHER = 8'd91;
+        localparam int CLOCKS_ALIGNED = 4;
+        localparam int HELD_LEAD = 30;
+        localparam int HELD_SETTLE = 40;
+
+        int         probe_lane;
+        int         probe_first;
+        tap_word_t  probe_new;
+        tap_word_t  probe_old;
+
+        // Note the first block that one lane filters with the probed word
+        function automatic void probe_block(input int c, input output_t seen);
+            int          idx;
+            logic [27:0] with_new;
+            logic [27:0] with_old;
+            idx = ((c % RING) + RING) % RING;
+            with_new = fir_lane(probe_new, probe_lane, ring_block[idx], ring_prev[idx]);
+            with_old = fir_lane(probe_old, probe_lane, ring_block[idx], ring_prev[idx]);
+            if (probe_first < 0 && with_new != with_old && seen[28*probe_lane +: 28] == with_new)
+                probe_first = c;
+        endfunction
+
+        // Apply one window's deltas to a lane's tap word
+        function automatic tap_word_t updated_taps(input tap_word_t taps, input int lane, input logic [FIELDS*16-1:0] deltas);
+            tap_word_t result;
+            longint    c_delta;
+            longint    d_delta;
+            int        f;
+            result = taps;
+            for (int t = 0; t < TAPS; t++) begin
+                f = (lane * TAPS + t) * 2;
+                c_delta = longint'(signed'(deltas[16*f +: 16]));
+                d_delta = longint'(signed'(deltas[16*(f+1) +: 16]));
+                result[64*t +: 16] = moved_coefficient(coef(taps, t, 0), -c_delta);
+                result[64*t+16 +: 16] = moved_coefficient(coef(taps, t, 1), -d_delta);
+                result[64*t+32 +: 16] = moved_coefficient(coef(taps, t, 2), -d_delta);
+                result[64*t+48 +: 16] = moved_coefficient(coef(taps, t, 3), c_delta);
+            end
+            return result;
+        endfunction
+
+        // Wait for a clk_sample edge and read its number once the driver has counted it
+        task automatic edge_sync(output int n);
+            wait_edges(1);
+            #(0.1);
+            n = edge_count;
+        endtask
+
+        task automatic wait_until_edge(input int target);
+            int n;
+            n = edge_count;
+            while (n < target)
+                edge_sync(n);
+        endtask
+
+        // Start a commit on an edge where the two clocks stand as they did for the calibration
+        task automatic aligned_commit(input int lane, input logic [7:0] state, input tap_word_t word, output int start);
+            logic error;
+            edge_sync(start);
+            while (start % CLOCKS_ALIGNED != 0)
+                edge_sync(start);
+            ahb_write(tap_addr(lane, state, TAP_WORDS - 1), word[32*(TAP_WORDS-1) +: 32], error);
+            if (error)
+                fail($sformatf("held updates: commit of lane %0d state %0d ended ERROR", lane, state));
+        endtask
+
+        // Measure how many edges after its start a commit reaches a lane. With nothing else in
+        // the lane the commit issues on the next edge, so the first block filtered with its word
+        // was captured 3 edges after the lane sampled the request.
+        task automatic held_calibrate(input int lane, output int reach);
+            tap_word_t word;
+            int        start;
+            write_ctrl(CTRL_PEND_OFF);
+            fir_unchecked = 1'b1;
+            stim_mode = STIM_RANDOM;
+            valid_percent = 100;
+            word = pend_taps();
+            for (int w = 0; w < TAP_WORDS - 1; w++)
+                write_ok(tap_addr(lane, HELD_STATE, w), word[32*w +: 32]);
+            wait_edges(8);
+
+            // Watch the lane's output for the committed word
+            probe_lane = lane;
+            probe_old = sram_tap[lane][HELD_STATE];
+            probe_new = word;
+            probe_first = -1;
+            probe_on = 1'b1;
+            aligned_commit(lane, HELD_STATE, word, start);
+            wait_edges(12);
+            probe_on = 1'b0;
+            sram_tap[lane][HELD_STATE] = word;
+            reach = probe_first - 3 - start;
+            if (probe_first < 0)
+                fail($sformatf("held updates: lane %0d never filtered with its committed word", lane));
+            $display("held updates: a commit started on edge %0d reaches lane %0d %0d edges later", start, lane, reach);
+        endtask
+
+        // Three windows of two blocks send updates U0, U1 and U2 of one state to the lanes on
+        // edges a-2, a and a+2. Loads of another state at a-3 and of the state at a+1 put U0 on
+        // a-1, so U1 waits behind the second load and U2 arrives while it waits. The commit
+        // reaches the lane at a + offset. At offsets 0 and 1 it waits for U1 and U2 waits behind
+        // it, so the word reads the commit plus U2. At offset 2, U2 arrives with the commit,
+        // merges with U1 and is overwritten, so the word reads the commit alone.
+        task automatic held_trial(input int lane, input int reach, input int offset);
+            tap_word_t word;
+            tap_word_t expected;
+            block_t    block;
+            int        now;
+            int        start;
+            int        arrival;
+            string     what;
+            what = $sformatf("held updates lane %0d, commit %0d edges after U1", lane, offset);
+            $display("%s: setup", what);
+
+            // Stage the commit with adaptation off and only gaps
+            write_ctrl(CTRL_PEND_OFF);
+            fir_unchecked = 1'b1;
+            stim_mode = STIM_IDLE;
+            word = pend_taps();
+            for (int w = 0; w < TAP_WORDS - 1; w++)
+                write_ok(tap_addr(lane, HELD_STATE, w), word[32*w +: 32]);
+            write_ctrl(CTRL_PEND);
+            wait_edges(12);
+
+            // Follow the windows from here
+            reference_windows.delete();
+            reference_blocks = 0;
+            reference_saturated = 0;
+            edge_sync(now);
+            reference_from = now + 1;
+            window_reference_on = 1'b1;
+
+            // Plan the edges from the next aligned start of the commit
+            start = now + HELD_LEAD;
+            while (start % CLOCKS_ALIGNED != 0)
+                start = start + 1;
+            arrival = start + reach - offset;
+            if (arrival - 23 <= now + 1)
+                fail($sformatf("%s: commit reach of %0d edges leaves no room for the windows", what, reach));
+
+            // Queue gaps, then the six blocks of the three windows
+            for (int e = now + 1; e < arrival - 23; e++)
+                push_block(1'b0, '0);
+            for (int k = 0; k < 6; k++) begin
+                for (int j = 0; j < LANES * 2; j++)
+                    block[12*j +: 12] = 12'(test_random());
+                push_block(1'b1, block);
+            end
+
+            // Change the state for the two loads and commit the last word
+            $display("%s: updates on edges %0d to %0d, commit started on edge %0d", what, arrival - 2, arrival + 2, start);
+            fork
+                begin
+                    wait_until_edge(arrival - 6);
+                    tune_next = HELD_OTHER;
+                    wait_until_edge(arrival - 2);
+                    tune_next = HELD_STATE;
+                end
+                begin
+                    wait_until_edge(start - 1);
+                    aligned_commit(lane, HELD_STATE, word, start);
+                end
+            join
+            wait_until_edge(arrival + HELD_SETTLE);
+            window_reference_on = 1'b0;
+            write_ctrl(CTRL_PEND_OFF);
+
+            // Every lane but this one takes the three updates
+            if (reference_windows.size() != 3) begin
+                fail($sformatf("%s: %0d windows instead of 3", what, reference_windows.size()));
+                return;
+            end
+            expected = offset <= 1 ? updated_taps(word, lane, reference_windows[2]) : word;
+            sram_tap[lane][HELD_STATE] = expected;
+            if (reference_saturated > 0)
+                fail($sformatf("%s: %0d coefficients of the reference saturated", what, reference_saturated));
+
+            // Read the words back and check the filter with them
+            $display("%s: read-back", what);
+            for (int l = 0; l < LANES; l++)
+                expect_taps(l, HELD_STATE, sram_tap[l][HELD_STATE], what);
+            for (int l = 0; l < LANES; l++)
+                define_taps(l, sram_tap[l][HELD_STATE], edge_count + 1);
+            fir_unchecked = 1'b0;
+            stim_mode = STIM_RANDOM;
+            wait_edges(30);
+            drain_blocks(LATENCY + 4);
+        endtask
+
+        task automatic test_held_updates();
+            int reach;
+            $display("held updates: setup");
+            write_ctrl(CTRL_IDLE);
+            for (int lane = 0; lane < LANES; lane++) begin
+                write_taps(lane, HELD_STATE, pend_taps());
+                write_taps(lane, HELD_OTHER, pend_taps());
+            end
+            write_step(32'h0);
+            set_tune(HELD_STATE);
+            wait_edges(20);
+
+            // Time the commit, then place it at each offset in each lane
+            held_calibrate(0, reach);
+            for (int lane = 0; lane < LANES; lane++)
+                for (int offset = 0; offset < 3; offset++)
+                    held_trial(lane, reach, offset);
+        endtask
+
         task automatic test_pend_states();
             logic [7:0] triples [5][3];
             max_edges = 40000;
@@ -231,11 +449,16 @@
             power_on_reset(8'd1);
             load_slack = BUSY_LOAD_SLACK;
 
+            // Clear the loaded state's taps, which hold any value after power-up
+            for (int lane = 0; lane < LANES; lane++)
+                write_taps(lane, 8'd1, '0);
+
             // Run two triples at both phases of the last window before the change
             foreach (triples[k]) begin
                 pend_trial(triples[k][0], triples[k][1], triples[k][2], PEND_HOLD);
                 if (k < 2)
                     pend_trial(triples[k][0], triples[k][1], triples[k][2], PEND_HOLD + 1);
             end
+            test_held_updates();
             drain_blocks(LATENCY + 4);
         endtask
