@@ -509,7 +509,8 @@ the south edge. The supply enters from the chip's ring on the north edge.
 A partition is sized for 52% utilization on the routed database. The clock
 tree and repair add 15 to 20% to the cell area after synthesis, so the outline
 is (1.2 × synthesized cell area with scan + 2 × 93,181 um2) / 0.52, upright at
-1.5:1. The estimate of 18,500 cells gave about 1.14 mm2 or 0.87 × 1.31 mm. The
+1.5:1. The routed partitions measured 19.2% (L8) and 19.3% (L9a), and the flow
+uses 1.192, which keeps the outline within the area goal of 1,316,000 um2. The estimate of 18,500 cells gave about 1.14 mm2 or 0.87 × 1.31 mm. The
 first complete netlist has 24,794 cells without synthesis buffers (34% over
 the estimate, inside the ceiling of 37,000) and 395,819 um2 with scan, so the
 core is (1.2 × 395,819 + 186,361) / 0.52 = 1,271,814 um2, snapped to

@@ -36,7 +36,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_CELL_GROWTH = 1.2
+# The tree and repair grew the cell area with scan by 19.2% in L8 and 19.3% with the
+# held-update register, and the outline must stay within 1,316,000 um2
+export FLOORPLAN_CELL_GROWTH = 1.192
 export FLOORPLAN_ASPECT_RATIO = 1.5
 export FLOORPLAN_MARGIN = 5
 export SRAM_HALO = 10
