@@ -323,6 +323,40 @@ foreach cell [get_cells -quiet hold*] {
 }
 puts "fix: $hold_removed hold cells taken out"
 
+# Give a hold cell that the rule above keeps the fastest delay master that still leaves 0.15 ns of hold at fast,
+# on the same paths within 0.25 ns of setup. The dlygate4sd3 on adc_valid kept 0.19 ns of setup by the views and
+# missed by 0.006 ns in flat timing across the hierarchy (run T18a).
+set faster_hold_cell [dict create sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} \
+  sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1}]
+set hold_resized 0
+foreach cell [get_cells -quiet hold*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [$inst getMaster]
+  if {![dict exists $faster_hold_cell [$old getName]]} {
+    continue
+  }
+  set x_pin [get_pins -of_objects $cell -filter "direction == output"]
+  set setup [get_property $x_pin slack_max]
+  set hold [get_property $x_pin slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e3 || abs($hold) > 1e3
+      || $setup >= $hold_setup_margin} {
+    continue
+  }
+  foreach name [dict get $faster_hold_cell [$old getName]] {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set new_setup [get_property $x_pin slack_max]
+    set new_hold [get_property $x_pin slack_min]
+    if {$new_hold > $hold_keep && $new_setup > $setup} {
+      puts [format "fix: hold cell %s from %s to %s: setup %.3f to %.3f ns, hold %.3f to %.3f ns" [$inst getName] \
+        [$old getName] $name $setup $new_setup $hold $new_hold]
+      incr hold_resized
+      break
+    }
+    $inst swapMaster $old
+  }
+}
+puts "fix: $hold_resized hold cells given a faster master"
+
 # Setup misses left after the rules above: a slower master for a balancing delay cell that clocks the capturing
 # register's leaf alone, where the leaf's latest sink stays under the latest partition sink and hold at fast keeps
 # 0.05 ns on every register of the leaf. The ECO's sizing left two paths into u_avg_store.target_shifted 0.03 ns
