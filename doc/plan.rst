@@ -19,11 +19,11 @@ to 3.
 The specification estimates about 88,000 cells as placed, 18,500 a partition
 and 14,000 of the top's own. ``TAPS = 2`` is set by the state word: each
 tuning state is one 128-bit word of 16-bit coefficients, and a tap is a 2 x 2
-matrix of four, so a word holds exactly two taps. As placed in runs L8 and
-T11 (``make size-report``, fill cells left out), a partition holds 31,449
-cells (3,001 flops, 5,560 buffers and delay cells, 428 antenna diodes and
-22,460 other cells) and the top 42,532 (3,198 flops, 15,890 buffers and delay
-cells, 1,734 diodes and 21,710 other cells), 168,328 in all with 11 SRAMs.
+matrix of four, so a word holds exactly two taps. As placed in runs L9 and
+T18 (``make size-report``, fill cells left out), a partition holds 31,605
+cells (3,010 flops, 5,557 buffers and delay cells, 423 antenna diodes and
+22,615 other cells) and the top 42,975 (3,200 flops, 16,277 buffers and delay
+cells, 1,857 diodes and 21,641 other cells), 169,395 in all with 11 SRAMs.
 The planned size is therefore about 31,500 cells a partition and 42,500 of
 the top's own, 168,000 in all. The logic at ``TAPS = 2`` alone is 1.4 times
 the estimate in a partition and 1.8 times at the top, where the average store

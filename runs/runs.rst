@@ -55,4 +55,11 @@ T17   d72e602  top       fix        +0.130    0         +0.033     0         0  
 V1    b3b8d6c  both      verdict    ..        ..        ..         ..        ..   ..          make signoff on R1's build: OPEN (ir_hotspots top_aspect)
 R2    f6962a9  both      release    +0.046    0         +0.052     0         0    632,509     make signoff OPEN (ir_hotspots top_aspect) in 118 min; L8, T12 byte for byte; 1.1
 R3    4a48835  both      release    +0.130    0         +0.033     0         0    641,556     make signoff OPEN (top_aspect) in 142 min, L8 and T17 rebuilt byte for byte; --release PASS on both
+L9a   6eda6e7  imc_lane  release    +0.113    0         +0.044     0         0    481,370     held-update register at growth 1.2: die 937.92 um wide, 1,318,900 um2 over the goal; stopped
+L9b   9fc4929  imc_lane  release    +0.073    0         +0.039     0         0    480,032     growth 1.192, L8 outline; SIGNOFF PASS; two SRAM address gates over 220 on the strict deck
+T18a  9fc4929  top       release    +0.045    0         +0.010     0         0    636,881     SIGNOFF PASS; flat setup -0.006 ns on adc_valid
+R4    9fc4929  both      release    +0.045    0         +0.010     0         0    636,881     make signoff FAIL (antenna_strict_lane flat_timing antenna_strict) in 116 min
+L9    ae3eccd  imc_lane  release    +0.073    0         +0.038     0         0    480,043     diodes at A_ADDR[5] and A_ADDR[7]; SIGNOFF PASS; strict deck passes
+T18   ae3eccd  top       release    +0.076    0         +0.010     0         0    636,878     SIGNOFF PASS; flat setup still -0.006 ns on adc_valid; handed off
+R5    ae3eccd  both      release    +0.076    0         +0.010     0         0    636,878     make signoff on a copy of R4's build: FAIL (flat_timing) in 94 min; release 1.3
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
