@@ -325,7 +325,10 @@ puts "fix: $hold_removed hold cells taken out"
 
 # Give a hold cell that the rule above keeps the fastest delay master that still leaves 0.15 ns of hold at fast,
 # on the same paths within 0.25 ns of setup. The dlygate4sd3 on adc_valid kept 0.19 ns of setup by the views and
-# missed by 0.006 ns in flat timing across the hierarchy (run T18a).
+# missed by 0.006 ns in flat timing across the hierarchy (runs T18a and T18). A cell right behind an input port
+# may keep 0.05 ns, since its port's budget counts from the mean clock arrival, which flat timing places later
+# than the views, at fast as well.
+set port_hold_keep 0.05
 set faster_hold_cell [dict create sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} \
   sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1}]
 set hold_resized 0
@@ -342,11 +345,13 @@ foreach cell [get_cells -quiet hold*] {
       || $setup >= $hold_setup_margin} {
     continue
   }
+  set in_net [[$inst findITerm A] getNet]
+  set keep [expr {$in_net ne "NULL" && [llength [$in_net getBTerms]] > 0 ? $port_hold_keep : $hold_keep}]
   foreach name [dict get $faster_hold_cell [$old getName]] {
     $inst swapMaster [[ord::get_db] findMaster $name]
     set new_setup [get_property $x_pin slack_max]
     set new_hold [get_property $x_pin slack_min]
-    if {$new_hold > $hold_keep && $new_setup > $setup} {
+    if {$new_hold > $keep && $new_setup > $setup} {
       puts [format "fix: hold cell %s from %s to %s: setup %.3f to %.3f ns, hold %.3f to %.3f ns" [$inst getName] \
         [$old getName] $name $setup $new_setup $hold $new_hold]
       incr hold_resized
