@@ -11,7 +11,7 @@ The port behaviour is given in the interface description (doc/interface.rst) and
 architecture in the specification (doc/plan.rst).
 
 Figures on this page come from the signed-off databases of run L9 (partition)
-and run T18 (top, built on L9), as recorded in runs/.
+and run T19 (top, built on L9), as recorded in runs/.
 
 Placement
 ---------
@@ -49,17 +49,17 @@ west    y 16.80 to 304.50      10.50 to 10.92  ``tune_state``, ``rst_sample_n``,
 ======  =====================  ==============  ============================================
 
 Every pin with its position is listed in the pin order table of the top
-(doc/pin_order_warthog_imc.rst, run T18). The partition's own table
+(doc/pin_order_warthog_imc.rst, run T19). The partition's own table
 (doc/pin_order_imc_lane.rst, run L9) is needed only if you read the
 partition's layout. Both are written by ``scripts/pin_order.py`` from the
 final DEF of their level, and the script fails when the south edge is not
 interleaved lane by lane as above or a west-edge port stands on another edge.
 To regenerate the top's table, run::
 
-    python3 scripts/pin_order.py --run T18 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
+    python3 scripts/pin_order.py --run T19 --out doc/pin_order_warthog_imc.rst build/warthog_imc/final.def
 
-``make check-pins PIN_RUN=T18`` checks both levels' final DEFs the same way
-and writes the tables into build/checks/. On T18 and L9 it passes, with 302
+``make check-pins PIN_RUN=T19`` checks both levels' final DEFs the same way
+and writes the tables into build/checks/. On T19 and L9 it passes, with 302
 pins on the top's south edge and 28 on its west edge.
 
 Note that ``ahb_htrans[0]`` is not read, because the slave starts a transfer
@@ -102,16 +102,16 @@ beside them.
 The specification's limit is 24 mV (2%) per rail at 1.25 times the
 power-virus power. That is 1.6% at the power-virus power, shared between the
 two levels because their drops add. The measured power-virus power of the
-block is 246.8 mW (T18 sign-off).
+block is 246.8 mW (T19 sign-off).
 
 ===============  ==================  ================  ================================  ====
 level            fed at              limit             result                            run
 ===============  ==================  ================  ================================  ====
 ``imc_lane``     north ends of its   0.8% (9.6 mV)     2.24 mV on VSS (0.19%), 2.23 mV   L9
                  TopMetal1 straps                      on VDD, at 46.01 mW
-``warthog_imc``  the five taps       0.8% (9.6 mV)     5.28 mV on VSS (0.44%), 4.52 mV   T18
+``warthog_imc``  the five taps       0.8% (9.6 mV)     5.28 mV on VSS (0.44%), 4.52 mV   T19
                                                        on VDD, at 246.8 mW
-both, flat       the five taps       24 mV at 1.25     6.43 mV on VSS, 5.53 mV on VDD,   T18
+both, flat       the five taps       24 mV at 1.25     6.43 mV on VSS, 5.53 mV on VDD,   T19
                                      times the power   at 1.25 times 246.8 mW
 ===============  ==================  ================  ================================  ====
 
@@ -120,14 +120,14 @@ The drop in your ring and pads up to the taps is not part of it, so you must
 budget it at chip level in addition to the block's 24 mV.
 
 The drop maps at 1.25 times the power are in doc/images/. The flat maps are
-flat_ir_VDD_T18.png and flat_ir_VSS_T18.png (``make flat-ir``), and the maps
+flat_ir_VDD_T19.png and flat_ir_VSS_T19.png (``make flat-ir``), and the maps
 of each level's own grid are ir_imc_lane_VDD_L9.png, ir_imc_lane_VSS_L9.png,
-ir_warthog_imc_VDD_T18.png and ir_warthog_imc_VSS_T18.png (``make ir-maps``).
+ir_warthog_imc_VDD_T19.png and ir_warthog_imc_VSS_T19.png (``make ir-maps``).
 
 ``make ir-hotspots`` judges these maps by the hot-spot rule of the
 specification (Power, Hot spots), and none has a hot spot. The top's own map
 keeps 0.16 mV on VDD and 0.40 mV on VSS to the rule's threshold, the flat map
-0.47 and 0.29 mV (T18). The four VDD spots that T12 had in the north rows of
+0.47 and 0.29 mV (T19). The four VDD spots that T12 had in the north rows of
 the south strip, under the partitions' pin edges (6.07 mV at most at 1.25
 times the power), were cleared by spreading those rows' buffers and by VDD
 straps between the strip's straps there.
@@ -137,7 +137,7 @@ Routing layers
 
 The block uses every metal layer of the stack over its whole outline, so no
 layer is left free for chip signals. Route them around the block. The table
-gives the layers' use in runs L9 and T18.
+gives the layers' use in runs L9 and T19.
 
 ================  ===========================================================
 layer             use inside the block
@@ -171,7 +171,7 @@ both        40 ns (25 MHz)        tester (shift)  0.3 ns               0.05 ns
 
 The constraints add 5% on-chip variation (late derate 1.05, early 0.95) on
 cells and nets. The sample-domain skew across the hierarchy is 0.459 ns at
-slow and 0.291 ns at fast, against 0.6 ns (T18, ``make sample-skew``).
+slow and 0.291 ns at fast, against 0.6 ns (T19, ``make sample-skew``).
 
 Both resets are active low, and a reset of one domain leaves the other
 running.
@@ -218,7 +218,7 @@ rst_sample_n                none        7.5 ns to the synchronizer in func and b
 
 The constraints of each mode are in ``constraints/warthog_imc/`` and are read
 from the project's root. ``flow.sdc`` is used by the implementation flow
-only. The slacks are those of the T18 sign-off, with extracted parasitics, in
+only. The slacks are those of the T19 sign-off, with extracted parasitics, in
 every corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C).
 
 =====  =============  ====================================  ==============  ============  ===========
@@ -232,9 +232,8 @@ bist   ``bist.sdc``   test_mode 0, scan_en 0, every         7.5 and 10 ns   +0.0
 
 In func and bist the paths between the two clocks are bounded to 7.5 ns and
 have no hold check. Flat timing across the hierarchy on the final netlists
-(T18, ``make flat-timing``) meets hold in every mode, with +0.010 ns at fast
-at worst, and setup in shift. In func and bist it misses setup at slow by
-0.006 ns on one path (see Open items).
+(T19, ``make flat-timing``) meets every mode at both corners: setup +0.076 ns
+at slow in func and bist, hold +0.010 ns at fast at worst.
 
 Test
 ----
@@ -260,7 +259,7 @@ shift clock     40 ns on ``clk_sample`` and ``clk_fabric`` from one source
 ==============  ===================================================================
 
 ``make check-scan-top`` shifts 4,066 cycles through all eight chains of the
-T18 netlists and compares 2,161 or 2,162 bits out of each chain. It passes.
+T19 netlists and compares 2,161 or 2,162 bits out of each chain. It passes.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -278,14 +277,14 @@ BIST covers all 11 SRAMs and is run by software through the AHB-Lite port:
 BIST takes about 2,600 clk_sample cycles. While it runs, memory accesses end
 with an ERROR response, adaptation is held off and the filter goes on with
 its working registers. At its end the lanes load the current tuning state.
-On the T18 netlists with the L9 partition, BIST started in mid-traffic passes
+On the T19 netlists with the L9 partition, BIST started in mid-traffic passes
 on all 11 SRAMs (``make check-bist``). The result is kept in
 doc/bist_result.txt.
 
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=L9-T18`` collects the views of each level into
+``make handoff HANDOFF_RUN=L9-T19`` collects the views of each level into
 ``build/handoff/warthog_imc/`` and ``build/handoff/imc_lane/``, from the
 signed-off databases in ``build/``. The runs must be named, because the
 manifest records them.
@@ -296,14 +295,12 @@ runs the project's own checks and writes these views, in about two hours on
 FAIL, or OPEN where its check's key stands in signoff/pending, and the run
 ends in ``make_signoff: OPEN`` while any row stands.
 
-Release 1.3, with the partition of run L9 and the top of run T18, is built by
-``make signoff`` run R5 on commit ae3eccd. R5 ran in a fresh clone beside the
-locked limits, with a build folder seeded from the earlier run R4, so only
+Release 1.3, with the partition of run L9 and the top of run T19, is commit
+ecbce04 and is built by ``make signoff`` run R6. R6 ran in a fresh clone
+beside the locked limits on the build of the earlier runs R4 and R5, so only
 the changed stages ran again. Both levels end their sign-off in SIGNOFF PASS.
-The run ends in ``make_signoff: FAIL (flat_timing)``, because flat timing
-across the hierarchy misses setup by 0.006 ns at slow on one path
-(``adc_valid`` into the capture clock gate, in the func and bist modes), and
-``top_aspect`` stays open. Every other stage passes. Release 1.2 (commit
+The run ends in ``make_signoff: OPEN (top_aspect)``, with ``top_aspect`` open and every
+other stage passing. Release 1.2 (commit
 4a48835, L8 and T17) was rebuilt byte for byte from a fresh clone in run R3,
 and releases 1.0 and 1.1 (L8 and T12) in runs R1 and R2.
 
@@ -328,7 +325,7 @@ file                            copies                       contents
 corner, mode, size, SHA-256, source, run and commit. ``make check-handoff``
 reads all 30 files back in fresh sessions, links the top's netlist with the
 partition's timing models and times each corner in one mode (slow in func,
-typical in shift, fast in bist). On L9 and T18 it passes.
+typical in shift, fast in bist). On L9 and T19 it passes.
 
 The top's netlist and SPEF stop at the partitions. For timing across the
 hierarchy, read them together with the partition's netlist and SPEF of the
@@ -344,28 +341,21 @@ These files complete the hand-off:
 =================================================================  =====================================================
 file                                                               contents
 =================================================================  =====================================================
-doc/pin_order_warthog_imc.rst                                      pin order of the top (T18)
+doc/pin_order_warthog_imc.rst                                      pin order of the top (T19)
 doc/pin_order_imc_lane.rst                                         pin order of the partition (L9)
-doc/bist_result.txt                                                BIST simulation result (T18 with L9)
-doc/images/flat_ir_VDD_T18.png, flat_ir_VSS_T18.png                flat IR maps at 1.25 times the power (T18)
+doc/bist_result.txt                                                BIST simulation result (T19 with L9)
+doc/images/flat_ir_VDD_T19.png, flat_ir_VSS_T19.png                flat IR maps at 1.25 times the power (T19)
 doc/images/ir_imc_lane_VDD_L9.png, ir_imc_lane_VSS_L9.png          the partition's own grid at 1.25 times its power (L9)
-doc/images/ir_warthog_imc_VDD_T18.png, ir_warthog_imc_VSS_T18.png  the top's own grid at 1.25 times its power (T18)
+doc/images/ir_warthog_imc_VDD_T19.png, ir_warthog_imc_VSS_T19.png  the top's own grid at 1.25 times its power (T19)
 doc/interface.rst, doc/plan.rst                                    ports, registers and specification
 =================================================================  =====================================================
 
 Open items
 ----------
 
-Both levels end their sign-off in SIGNOFF PASS (L9 and T18). These items
+Both levels end their sign-off in SIGNOFF PASS (L9 and T19). These items
 remain open:
 
-- Flat timing across the hierarchy (``make flat-timing``, T18) misses setup
-  by 0.006 ns at slow on one path, ``adc_valid`` into the capture clock gate
-  (``clone_1_u_adc_capture.u_gate.u_cell``), in the func and bist modes. The
-  port budget counts from the mean clock arrival, which flat timing places
-  0.2 ns later than the top's analysis on the partition's views. A hold delay
-  cell on ``adc_valid`` (``dlygate4sd3``, 0.63 ns), which is needed for the
-  path's hold margin at fast, keeps the path long.
 - The top's outline is 4675.68 × 1728.72 um, 2.70:1 against the
   specification's 2.5:1, because the centre column needs its width for its
   logic and the three average SRAMs. Floorplans at 2.50:1 within the same
@@ -382,7 +372,7 @@ remain open:
   G2). You should run them over the whole merged chip in your own DRC.
 - The stricter copy of the kit's antenna deck, which ``signoff`` does not
   run, reads ten gates at 200.0 to 213.5 against the deck's limit of 200 on
-  the top's merged GDS (T18) and four at 200.4 to 213.5 in the partition
+  the top's merged GDS (T19) and four at 200.4 to 213.5 in the partition
   (L9). The project accepts a ratio up to 220, so the check passes.
 
 A tap update that state loads or software accesses displace waits for a free

@@ -4,14 +4,14 @@ Release notes
 A release is a commit of main from which ``make signoff`` rebuilds both
 levels from a fresh clone, signs them off, runs the project's own checks and
 writes the hand-off views. The databases handed off are those of run L9
-(partition) and run T18 (top, built on L9).
+(partition) and run T19 (top, built on L9).
 
 Release 1.3
 -----------
 
-Release 1.3 is commit ae3eccd. It mends three faults of release 1.2, each
+Release 1.3 is commit ecbce04. It mends three faults of release 1.2, each
 now caught by a testbench run that fails on 1.2, and builds both levels again
-(partition L9, top T18):
+(partition L9, top T19):
 
 - A waiting tap update takes the free command edge after a load, as a waiting
   software access does, so back-to-back loads can no longer hold it back, and
@@ -33,15 +33,18 @@ L8's, 935.52 x 1406.16 um. Two more tap SRAM address pins take a diode for the
 stricter antenna deck, and the top's fix stage gives a hold cell on a path
 near setup a faster delay master where hold allows.
 
-``make signoff`` ran in a fresh clone beside the locked limits, at 10
-threads for the partition and 8 for the top, on a copy of the build of the
-earlier run R4 on commit 9fc4929, so that only the partition's ECO, views and
-GDS and the top from placement on ran again (run R5, 94 minutes). Both
-sign-off runs end in SIGNOFF PASS with the lock check passing. The run ends
-in ``make_signoff: FAIL (flat_timing)``: flat timing across the hierarchy
-misses setup by 0.006 ns at slow on ``adc_valid`` into the capture clock
-gate, whose hold delay cell the new rule could not shorten. ``top_aspect``
-stays open. The records are runs/L9_T18_held_updates.rst.
+``make signoff`` on commit ae3eccd (run R5), in a fresh clone beside the
+locked limits on a copy of the build of the earlier run R4, at 10 threads for
+the partition and 8 for the top, ended in FAIL (flat_timing): flat timing
+across the hierarchy missed setup by 0.006 ns at slow on ``adc_valid``, whose
+hold delay cell the views left no hold margin to shorten. A hold cell right
+behind an input port may now keep 0.05 ns of hold when it takes a faster
+master, since flat timing gives the port's path more hold than the views.
+``make signoff`` on commit ecbce04 (run R6, on R5's build, so that only the
+top's fix stage and what follows ran again) ends in ``make_signoff:
+OPEN (top_aspect)``. Both sign-off runs end in SIGNOFF PASS with the lock check
+passing, and flat timing meets every mode (setup +0.076 ns, hold +0.010 ns).
+``top_aspect`` stays open. The records are runs/L9_T18_held_updates.rst.
 
 Release 1.2
 -----------

@@ -60,6 +60,8 @@ L9b   9fc4929  imc_lane  release    +0.073    0         +0.039     0         0  
 T18a  9fc4929  top       release    +0.045    0         +0.010     0         0    636,881     SIGNOFF PASS; flat setup -0.006 ns on adc_valid
 R4    9fc4929  both      release    +0.045    0         +0.010     0         0    636,881     make signoff FAIL (antenna_strict_lane flat_timing antenna_strict) in 116 min
 L9    ae3eccd  imc_lane  release    +0.073    0         +0.038     0         0    480,043     diodes at A_ADDR[5] and A_ADDR[7]; SIGNOFF PASS; strict deck passes
-T18   ae3eccd  top       release    +0.076    0         +0.010     0         0    636,878     SIGNOFF PASS; flat setup still -0.006 ns on adc_valid; handed off
-R5    ae3eccd  both      release    +0.076    0         +0.010     0         0    636,878     make signoff on a copy of R4's build: FAIL (flat_timing) in 94 min; release 1.3
+T18   ae3eccd  top       release    +0.076    0         +0.010     0         0    636,878     SIGNOFF PASS; flat setup still -0.006 ns on adc_valid
+R5    ae3eccd  both      release    +0.076    0         +0.010     0         0    636,878     make signoff on a copy of R4's build: FAIL (flat_timing) in 94 min
+T19   ecbce04  top       fix        +0.076    0         +0.010     0         0    636,878     hold cell on adc_valid given dlygate4sd1; flat setup +0.076 ns; SIGNOFF PASS; handed off
+R6    ecbce04  both      release    +0.076    0         +0.010     0         0    636,878     make signoff on R5's build: OPEN (top_aspect) in 55 min; release 1.3
 ====  =======  ========  =========  ========  ========  =========  ========  ===  ==========  ==============================================================================
